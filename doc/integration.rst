@@ -87,3 +87,32 @@ and 2.0% in the top's grid, so the chip's grid must deliver the supply at
 the M9 pins with no further drop counted against the macro. Each SRAM is
 taken at 3 mW. Power figures come from the sign-off runs at SS with the
 sustained workload's activity, and are recorded in ``runs/``.
+
+5.1 Bumps
+---------
+
+The top's drop is judged with the supply fed through flip-chip bumps, and
+the chip must feed the macro at least as well. The requirement on the chip:
+
+=========================  =====================================================
+Item                       Requirement
+=========================  =====================================================
+Bump array                 one square array for each rail, pitch 50 um or less
+Rails against each other   the VSS array half a pitch off the VDD array in x and y
+Pad                        16 um square or larger, joined to every M9 strap of its
+                           rail that lies under it, at least over the pad's centre
+Alignment                  any: the macro is judged at four alignments, below
+=========================  =====================================================
+
+The macro's M9 straps are 2.0 um wide, alternate VDD and VSS every 3 um,
+and run north to south over the whole core, so a 16 um pad covers two or
+three straps of its rail. In the analysis each such strap is fed at
+one point under the pad's centre; bumps whose centre falls outside the die
+feed nothing.
+
+The nominal alignment puts VDD bumps at (25 + 50 *i*, 25 + 50 *j*) um and
+VSS bumps at (50 + 50 *i*, 50 + 50 *j*) um from the macro's lower left
+corner. ``make ir-alignments`` runs the sign-off command's IR check with
+the array shifted by half a pitch in x, in y and in both, and the whole
+sign-off run covers the nominal one. The worst drops of each alignment are
+recorded in ``runs/`` with the run that made them.
