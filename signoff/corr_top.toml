@@ -26,7 +26,8 @@ sdc  = ["constraints/corr_top.shift.sdc"]
 # ----------------------------------------------------------------------------
 # The register files and the servo SRAM are the kit's, with the project's
 # own models. The tile is the hardened corr_tile, seen through the views
-# written from its own layout.
+# written from its own layout; the levels check reads the tile's whole run
+# that make signoff-tile writes.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
@@ -36,9 +37,10 @@ name  = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
 [[macro]]
-name = "corr_tile"
-lef  = "build/corr_tile/views/corr_tile.lef"
-gds  = "build/corr_tile/6_final.gds"
+name   = "corr_tile"
+lef    = "build/corr_tile/views/corr_tile.lef"
+gds    = "build/corr_tile/6_final.gds"
+report = "build/signoff/corr_tile/report.json"
 
 [macro.lib]
 slow    = "build/corr_tile/views/corr_tile_SS.lib"
@@ -77,10 +79,12 @@ reason = "the top's own scan flops replace the plain ones after the floorplan an
 # Power feed
 # ----------------------------------------------------------------------------
 # The chip feeds the M9 straps through bumps 50 um apart on each rail, with
-# the VSS bumps half a pitch off the VDD bumps both ways. A bump's 16 um pad
-# covers two or three straps of its net, and each such strap gets a point
-# under the pad's centre. Fed over the whole length of every strap instead,
-# the grid would show no drop along M9 at all.
+# the VSS bumps half a pitch off the VDD bumps both ways (doc/integration.rst,
+# section Power). A bump's 16 um pad covers two or three straps of its net,
+# and each such strap gets one point under the pad's centre. Fed over the
+# whole length of every strap instead, the grid would show no drop along M9
+# at all. scripts/bump_sources.py --update writes the points below from the
+# routed DEF, and make ir-alignments checks that they still match it.
 [power]
 sources.VDD = [
     ["M9", 20.08, 25], ["M9", 26.08, 25], ["M9", 32.08, 25], ["M9", 20.08, 75],
