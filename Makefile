@@ -3,6 +3,8 @@
 # ============================================================================
 
 THREADS ?= 8
+# A whole sign-off run of the top peaks near 25 GB with three checks at once.
+TOP_SIGNOFF_JOBS ?= 3
 
 include tools/tools.mk
 
@@ -546,19 +548,78 @@ clock-report-selftest:
 # ============================================================================
 # Both levels from their sources to GDS, the sign-off command on the tile and
 # then on the top, whose levels check reads the tile's run, and the project's
-# own checks on the routed levels. Every part runs, and the target fails if
-# any part failed.
-OWN_CHECKS := flat-timing scan-shift reset-x vt-mix clock-report
+# own checks on the routed levels. The tile's sign-off run goes side by side
+# with the top's synthesis and layout, which need only the tile's views. The
+# top's IR drop is also judged with the assumed bump array shifted by half a
+# pitch (ir-alignments). Every part runs, and the target fails if any part
+# failed.
+OWN_CHECKS := flat-timing scan-shift reset-x vt-mix clock-report ir-alignments
 
 .PHONY: signoff
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-tile || failed=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile top-finish || failed=1; \
 	$(MAKE) --no-print-directory top-signoff || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory TOP_RUN=build/signoff/$(TOP) $$check || failed=1; \
 	done; \
 		test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# IR drop against the bump array's alignment
+# ----------------------------------------------------------------------------
+# The top's configuration feeds the grid through an assumed bump array
+# (doc/integration.rst, section Power). Each alignment below is the array
+# shifted by half a pitch in x, in y or in both; scripts/bump_sources.py
+# writes a copy of the configuration with its feed points, and the sign-off
+# command's own ir check runs on it. The unshifted array must give the
+# configuration's own points.
+IR_DIR        := build/ir
+IR_PITCH      := 50
+IR_ALIGNMENTS := x:25:0 y:0:25 xy:25:25
+
+.PHONY: ir-alignments
+ir-alignments: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
+	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	python3 scripts/bump_sources.py --def $(TOP_DIR)/6_final.def --config signoff/$(TOP).toml \
+	    --pitch $(IR_PITCH) --compare
+	@for entry in $(IR_ALIGNMENTS); do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; \
+	    python3 scripts/bump_sources.py --def $(TOP_DIR)/6_final.def --config signoff/$(TOP).toml \
+	        --pitch $(IR_PITCH) --shift-x $${rest%%:*} --shift-y $${rest#*:} \
+	        --name $(TOP)_ir_$$name --out $(IR_DIR)/$(TOP)_ir_$$name.toml || exit 1; \
+	done
+	@for entry in $(IR_ALIGNMENTS); do \
+	    name=$${entry%%:*}; \
+	    { signoff run $(IR_DIR)/$(TOP)_ir_$$name.toml --only ir -v --out build/signoff/ir_$$name \
+	        > $(IR_DIR)/ir_$$name.log 2>&1; echo $$? > $(IR_DIR)/ir_$$name.status; } & \
+	done; \
+	wait; \
+	failed=0; \
+	for entry in $(IR_ALIGNMENTS); do \
+	    name=$${entry%%:*}; echo "---- alignment $$name ($$entry)"; \
+	    grep -E '^(PASS|FAIL|ERROR) |^ +(error|fail|pass|note)|^SIGNOFF ' $(IR_DIR)/ir_$$name.log \
+	        || echo "no verdict in $(IR_DIR)/ir_$$name.log"; \
+	    if [ "$$(cat $(IR_DIR)/ir_$$name.status 2>/dev/null)" = 0 ] \
+	        && tail -n 1 $(IR_DIR)/ir_$$name.log | grep -q '^SIGNOFF PARTIAL '; then :; \
+	    else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ir alignments: $$failed of $(words $(IR_ALIGNMENTS)) failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+PLATFORM_LEF := $(KIT_DIR)/lef
+
+.PHONY: hold-buffers
+hold-buffers: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.def
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/hold_buffers.py --def $(TOP_DIR)/6_final.def --out $(OWN_DIR)/hold_buffers_$(TOP).txt \
+	    --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef $(TILE_VIEW_DIR)/$(TILE).lef
+	python3 scripts/hold_buffers.py --def $(TILE_DIR)/6_final.def --out $(OWN_DIR)/hold_buffers_$(TILE).txt \
+	    --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # ============================================================================
 # Hand-off views
