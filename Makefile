@@ -163,6 +163,7 @@ signoff-tile: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
 	signoff run signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE)
 
 include flow/corr_top.mk
+include eco/eco.mk
 
 # ============================================================================
 # Checks

@@ -1,0 +1,8 @@
+# ============================================================================
+# corr_tile_setup.tcl : the recovered tile's settings for its views
+# ============================================================================
+# The tile's own settings, with the stage databases read from the ECO's
+# build folder, so that flow/corr_tile/abstract.tcl writes the recovered
+# tile's LEF and timing views as it does the closed tile's.
+source flow/corr_tile/setup.tcl
+set build_dir build/eco/corr_tile

@@ -1,0 +1,110 @@
+# ============================================================================
+# eco.mk : threshold-voltage recovery on the closed tile and top
+# ============================================================================
+# The closed databases come from the frozen flow, unchanged. Each level's
+# ECO reads its closed DEF and the parasitics of its own sign-off run, swaps
+# cells to higher threshold voltages where the slack allows
+# (eco/vt_recover.tcl) and writes its own build folder, build/eco/LEVEL,
+# with the new DEF, the database for the views, the GDS and the swap list.
+# Wires are not touched, so the closed level's extraction still holds.
+#
+# The tile's ECO runs first. The top's ECO times the top against the
+# recovered tile's views, and its GDS takes the recovered tile's GDS.
+
+ECO_DIR      := build/eco
+ECO_TILE_DIR := $(ECO_DIR)/$(TILE)
+ECO_TOP_DIR  := $(ECO_DIR)/$(TOP)
+
+# Margins that every swap keeps (runs/ gives their derivation): setup slack
+# at SS in mode func on every path through a swapped cell, and hold slack at
+# SS and FF for the whole level (or its closed value, if lower). Cells with
+# less setup slack than the floor are not tried.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 10
+ECO_SLACK_FLOOR  ?= 10
+
+TILE_SIGNOFF_RUN := build/signoff/$(TILE)
+TOP_SIGNOFF_RUN  := build/signoff/$(TOP)
+
+# eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS
+eco_level = mkdir -p $(4) && \
+    ECO_LEVEL=$(1) ECO_DEF=$(2) ECO_SPEF_DIR=$(3) ECO_OUT=$(4) ECO_TILE_VIEWS=$(5) \
+    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+    ECO_SLACK_FLOOR=$(ECO_SLACK_FLOOR) \
+    $(call run_pnr,eco/vt_recover.tcl,$(4)/vt_recover.log)
+
+$(call stamp,$(ECO_TILE_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR))
+$(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR))
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+$(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(TILE_SIGNOFF_RUN)/report.json
+	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(TILE_SIGNOFF_RUN)/parasitics,$(ECO_TILE_DIR),)
+	cp $(TILE_DIR)/6_final.spef $(ECO_TILE_DIR)/6_final.spef
+
+$(ECO_TILE_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KIT_LEFS) --reference-dir $(ECO_TILE_DIR)
+
+$(ECO_TILE_DIR)/6_final.gds: $(ECO_TILE_DIR)/6_final.def $(ECO_TILE_DIR)/klayout.lyt
+	klayout -zz -rd design_name=$(TILE) -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	    -rd seal_file="" -rd out_file=$(@:.gds=.merged.gds) -rd tech_file=$(ECO_TILE_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_TILE_DIR)/6_gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_TILE_DIR)/6_gds.log; false; }
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' \
+	    $(@:.gds=.merged.gds) $@
+	rm $(@:.gds=.merged.gds)
+
+# The recovered tile's views, each corner in a session of its own, from the
+# same script as the closed tile's.
+ECO_TILE_VIEWS := $(ECO_TILE_DIR)/views
+
+$(ECO_TILE_VIEWS)/$(TILE)_%.lib: $(ECO_TILE_DIR)/6_final.def flow/$(TILE)/abstract.tcl eco/$(TILE)_setup.tcl
+	mkdir -p $(ECO_TILE_VIEWS)
+	VIEW_SETUP=eco/$(TILE)_setup.tcl VIEW_STAGE=6_final VIEW_TREE=1 VIEW_CORNER=$* VIEW_DIR=$(ECO_TILE_VIEWS) \
+	    $(call run_pnr,flow/$(TILE)/abstract.tcl,$(ECO_TILE_DIR)/views_$*.log)
+
+$(ECO_TILE_VIEWS)/$(TILE).lef: $(ECO_TILE_VIEWS)/$(TILE)_SS.lib ;
+
+ECO_TILE_ALL := $(ECO_TILE_DIR)/6_final.def $(ECO_TILE_DIR)/6_final.gds $(ECO_TILE_VIEWS)/$(TILE).lef \
+    $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/$(TILE)_$(corner).lib)
+
+.PHONY: eco-tile eco-top
+eco-tile: $(ECO_TILE_ALL)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(TOP_SIGNOFF_RUN)/report.json \
+        $(ECO_TILE_ALL)
+	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(TOP_SIGNOFF_RUN)/parasitics,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
+	cp $(TOP_DIR)/6_final.spef $(ECO_TOP_DIR)/6_final.spef
+
+$(ECO_TOP_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(ECO_TILE_VIEWS)/$(TILE).lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(KIT_LEFS) $(TOP_RAM_LEFS) $(ECO_TILE_VIEWS)/$(TILE).lef --reference-dir $(ECO_TOP_DIR)
+
+$(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/klayout.lyt $(ECO_TILE_DIR)/6_final.gds
+	GDS_ALLOW_EMPTY='fake(regfile|ram7)_128x64' \
+	    klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(KIT_GDS) $(ECO_TILE_DIR)/6_final.gds" \
+	    -rd seal_file="" -rd out_file=$(@:.gds=.merged.gds) -rd tech_file=$(ECO_TOP_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP_DIR)/6_gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_TOP_DIR)/6_gds.log; false; }
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' \
+	    $(@:.gds=.merged.gds) $@
+	rm $(@:.gds=.merged.gds)
+
+eco-top: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off of the recovered levels
+# ----------------------------------------------------------------------------
+.PHONY: signoff-tile-vt signoff-top-vt
+signoff-tile-vt: $(ECO_TILE_ALL)
+	signoff run signoff/$(TILE)_vt.toml -j $(THREADS) --out build/signoff/$(TILE)_vt
+
+signoff-top-vt: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
+	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/$(TOP)_vt
