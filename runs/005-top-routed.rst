@@ -263,8 +263,9 @@ on four threads, most of it in the DRC deck, and peaked at 24.9 GB.
 
 No whole run has been made since the pending row was removed, so the top
 is not yet signed off, though every check of its last whole run passed but
-that row. The top has not been timed flat with the tiles' own netlists and
-parasitics. The SRAM views are typical only, so the slacks at the SRAM pins
+that row. This run did not time the top flat with the tiles' own netlists
+and parasitics; run 006 did so later on the same layouts (worst setup
++35.1 ps, worst hold +6.4 ps at FF). The SRAM views are typical only, so the slacks at the SRAM pins
 and their 3 mW are estimates. The static drop rests on the assumed bump
 array of section 5, and leaves 0.05% of margin on VSS. Antenna rules do not
 exist in the kit and were not checked. The DRC deck ran on a fifth of the

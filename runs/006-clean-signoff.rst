@@ -37,8 +37,10 @@ the next one mend.
 
 The project's own checks ran on the routed levels in the same run and
 passed: flat timing at SS and FF in both modes (worst setup 35.1 ps, worst
-hold 6.4 ps at FF), the scan shift of all 156 chains, the four-state and
-random-start reset runs, the Vt mix and the clock measures.
+hold 6.4 ps at FF), the scan shift of 156 chains (the tile's 8 in the tile
+alone, and the top's 148 through its ports: 128 through the tiles and its
+own 20), the four-state and random-start reset runs, the Vt mix and the
+clock measures.
 
 3. Lesson
 =========
