@@ -5,6 +5,9 @@
 THREADS ?= 8
 # A whole sign-off run of the top peaks near 25 GB with three checks at once.
 TOP_SIGNOFF_JOBS ?= 3
+# Extra options of the sign-off runs; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 
@@ -160,7 +163,7 @@ signoff-early: $(TILE_DIR)/3_place.def
 	signoff run signoff/$(TILE).toml -j $(THREADS) --early $< --out build/signoff_early_tile
 
 signoff-tile: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
-	signoff run signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE)
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)
 
 include flow/corr_top.mk
 include eco/eco.mk

@@ -104,7 +104,7 @@ eco-top: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 .PHONY: signoff-tile-vt signoff-top-vt
 signoff-tile-vt: $(ECO_TILE_ALL)
-	signoff run signoff/$(TILE)_vt.toml -j $(THREADS) --out build/signoff/$(TILE)_vt
+	signoff run signoff/$(TILE)_vt.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)_vt
 
 signoff-top-vt: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
-	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/$(TOP)_vt
+	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_vt

@@ -131,4 +131,4 @@ top-signoff-early: $(TOP_DIR)/3_place.def $(TILE_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(TOP_DIR)/signoff_early
 
 top-signoff: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
-	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
