@@ -48,4 +48,28 @@ result 1 "leakage TT" [format "%.1f uW in the level's own cells, %.1f uW in macr
     [expr {$own_leakage * 1e6}] [expr {$macro_leakage * 1e6}]]
 puts [format "leakage_w %s %.6e %.6e" $design $own_leakage $macro_leakage]
 
+# Leakage of the level's own cells by threshold voltage, summed over each
+# flavour's instances
+foreach {flavour suffix} {SLVT SL LVT L RVT R} {
+    set cells [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_$suffix"]
+    set sum 0.0
+    set found 0
+    if {[llength $cells]} {
+        set file $report_dir/power_$flavour.json
+        report_power -instances $cells -format json -digits 6 > $file
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        foreach {- value} [regexp -all -inline {"leakage": ([-+0-9.eE]+)} $text] {
+            set sum [expr {$sum + $value}]
+            incr found
+        }
+    }
+    if {$found != [llength $cells]} {
+        result 0 "leakage $flavour" "$found of [llength $cells] cells in the power report"
+        finish_check "leakage $design"
+    }
+    puts [format "leakage_flavour %s %s %d %.6e" $design $flavour [llength $cells] $sum]
+}
+
 finish_check "leakage $design"

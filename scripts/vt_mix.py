@@ -102,12 +102,17 @@ def main():
     # Leakage from the timer
     # ------------------------------------------------------------------------
     leakage = None
+    by_flavour = {}
+    names = {name: flavour for flavour, name in FLAVOURS}
     try:
         with open(args.leakage) as handle:
             for line in handle:
                 fields = line.split()
                 if len(fields) == 4 and fields[0] == "leakage_w" and fields[1] == args.level:
                     leakage = (float(fields[2]), float(fields[3]))
+                if len(fields) == 5 and fields[0] == "leakage_flavour" and fields[1] == args.level \
+                        and fields[2] in names:
+                    by_flavour[names[fields[2]]] = (int(fields[3]), float(fields[4]))
     except (OSError, ValueError) as error:
         ok &= result(False, "leakage TT", str(error))
     else:
@@ -116,6 +121,23 @@ def main():
         else:
             result(True, "leakage TT", f"{leakage[0] * 1e6:.1f} uW in the level's own cells, "
                                        f"{leakage[1] * 1e6:.1f} uW in macros")
+        # The flavours' sums must make up the level's own leakage.
+        if len(by_flavour) != len(FLAVOURS):
+            ok &= result(False, "leakage by flavour",
+                         f"{len(by_flavour)} of {len(FLAVOURS)} flavours in {args.leakage}")
+        elif leakage is not None:
+            summed = sum(watts for _, watts in by_flavour.values())
+            agree = abs(summed - leakage[0]) <= 0.01 * max(leakage[0], 1e-12)
+            ok &= result(agree, "leakage by flavour",
+                         f"{summed * 1e6:.1f} uW summed over the flavours"
+                         + ("" if agree else f", not the level's {leakage[0] * 1e6:.1f} uW"))
+            print(f"      {'flavour':<8}{'cells':>9}{'%':>8}{'leakage (uW)':>14}{'%':>8}")
+            for flavour, name in FLAVOURS:
+                count, watts = by_flavour[flavour]
+                print(f"      {name:<8}{count:>9}{100.0 * count / max(cells, 1):>8.1f}"
+                      f"{watts * 1e6:>14.2f}{100.0 * watts / max(summed, 1e-30):>8.1f}")
+            print(f"      {'total':<8}{sum(c for c, _ in by_flavour.values()):>9}{'':>8}"
+                  f"{summed * 1e6:>14.2f}{100.0:>8.1f}")
 
     print(f"vt mix {args.level}: {'passed' if ok else 'failed'}")
     return 0 if ok else 1
