@@ -476,7 +476,8 @@ vt-mix: $(TOP_NETLIST)
 	test $$failed -eq 0
 
 # A copy of the tile in SLVT alone must fail the SLVT share, and one in RVT
-# alone must pass both shares. A missing leakage log must fail.
+# alone must pass both shares. A missing leakage log must fail, and so must
+# one without the leakage of a flavour.
 vt-mix-selftest:
 	rm -rf $(VT_SELFTEST)
 	mkdir -p $(VT_SELFTEST)
@@ -495,7 +496,12 @@ vt-mix-selftest:
 	        --leakage $(VT_SELFTEST)/missing.log > $(VT_SELFTEST)/missing.log.txt; then \
 	    echo "a missing leakage log passed"; false; fi
 	grep '^FAIL  leakage TT' $(VT_SELFTEST)/missing.log.txt
-	@echo "the Vt mix check failed on both bad inputs and passed an RVT tile, as it must"
+	grep -v '^leakage_flavour $(TILE) SLVT ' $(VT_SELFTEST)/leakage.log > $(VT_SELFTEST)/no_slvt.log
+	if python3 scripts/vt_mix.py --level $(TILE) --netlist $(TILE_NETLIST) --lef $(KIT_CELL_LEFS) \
+	        --leakage $(VT_SELFTEST)/no_slvt.log > $(VT_SELFTEST)/no_slvt.log.txt; then \
+	    echo "a leakage log without the SLVT sum passed"; false; fi
+	grep '^FAIL  leakage by flavour' $(VT_SELFTEST)/no_slvt.log.txt
+	@echo "the Vt mix check failed on all three bad inputs and passed an RVT tile, as it must"
 
 # ----------------------------------------------------------------------------
 # Clock measures
@@ -553,7 +559,8 @@ clock-report-selftest:
 # Both levels from their sources to GDS, the sign-off command on the tile and
 # then on the top, whose levels check reads the tile's run, and the project's
 # own checks on the routed levels. The tile's sign-off run goes side by side
-# with the top's synthesis and layout, which need only the tile's views. The
+# with the top's synthesis and layout, which need only the tile's views: these
+# are made first, since the top's stages are stamped with their content. The
 # top's IR drop is also judged with the assumed bump array shifted by half a
 # pitch (ir-alignments). Every part runs, and the target fails if any part
 # failed.
@@ -562,6 +569,7 @@ OWN_CHECKS := flat-timing scan-shift reset-x vt-mix clock-report ir-alignments
 .PHONY: signoff
 signoff:
 	@failed=0; \
+	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile top-finish || failed=1; \
 	$(MAKE) --no-print-directory top-signoff || failed=1; \
 	for check in $(OWN_CHECKS); do \
