@@ -6,7 +6,9 @@
 # cells to higher threshold voltages where the slack allows
 # (eco/vt_recover.tcl) and writes its own build folder, build/eco/LEVEL,
 # with the new DEF, the database for the views, the GDS and the swap list.
-# Wires are not touched, so the closed level's extraction still holds.
+# The parasitics are the sign-off command's own extraction of the closed
+# level (its parasitics check alone, in build/eco/LEVEL/ext). Wires are not
+# touched, so that extraction holds for the recovered level too.
 #
 # The tile's ECO runs first. The top's ECO times the top against the
 # recovered tile's views, and its GDS takes the recovered tile's GDS.
@@ -23,8 +25,8 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 10
 ECO_SLACK_FLOOR  ?= 10
 
-TILE_SIGNOFF_RUN := build/signoff/$(TILE)
-TOP_SIGNOFF_RUN  := build/signoff/$(TOP)
+ECO_TILE_EXT := $(ECO_TILE_DIR)/ext
+ECO_TOP_EXT  := $(ECO_TOP_DIR)/ext
 
 # eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS
 eco_level = mkdir -p $(4) && \
@@ -39,8 +41,12 @@ $(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_SETUP_MA
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
-$(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(TILE_SIGNOFF_RUN)/report.json
-	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(TILE_SIGNOFF_RUN)/parasitics,$(ECO_TILE_DIR),)
+$(ECO_TILE_EXT)/report.json: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
+	signoff run signoff/$(TILE).toml --only parasitics --out $(ECO_TILE_EXT) > $(ECO_TILE_DIR)/ext.log 2>&1 \
+	    || { cat $(ECO_TILE_DIR)/ext.log; false; }
+
+$(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(ECO_TILE_EXT)/report.json
+	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(ECO_TILE_EXT)/parasitics,$(ECO_TILE_DIR),)
 	cp $(TILE_DIR)/6_final.spef $(ECO_TILE_DIR)/6_final.spef
 
 $(ECO_TILE_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
@@ -77,9 +83,13 @@ eco-tile: $(ECO_TILE_ALL)
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(TOP_SIGNOFF_RUN)/report.json \
+$(ECO_TOP_EXT)/report.json: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
+	signoff run signoff/$(TOP).toml --only parasitics --out $(ECO_TOP_EXT) > $(ECO_TOP_DIR)/ext.log 2>&1 \
+	    || { cat $(ECO_TOP_DIR)/ext.log; false; }
+
+$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(ECO_TOP_EXT)/report.json \
         $(ECO_TILE_ALL)
-	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(TOP_SIGNOFF_RUN)/parasitics,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
+	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(ECO_TOP_EXT)/parasitics,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
 	cp $(TOP_DIR)/6_final.spef $(ECO_TOP_DIR)/6_final.spef
 
 $(ECO_TOP_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(ECO_TILE_VIEWS)/$(TILE).lef
@@ -108,3 +118,23 @@ signoff-tile-vt: $(ECO_TILE_ALL)
 
 signoff-top-vt: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
 	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_vt
+
+# ----------------------------------------------------------------------------
+# Vt mix and leakage of the recovered levels
+# ----------------------------------------------------------------------------
+# The same measure as make vt-mix, on the netlists and typical parasitics of
+# the recovered levels' sign-off runs, with the top seeing the recovered
+# tile's typical view.
+VT_VT_DIR := $(OWN_DIR)/vt_mix_vt
+
+.PHONY: vt-mix-vt
+vt-mix-vt:
+	@rm -rf $(VT_VT_DIR)
+	@failed=0; \
+	echo "---- $(TILE), recovered"; \
+	$(call vt_level,$(TILE),build/signoff/$(TILE)_vt/layout/final.v,build/signoff/$(TILE)_vt/parasitics/TT.spef,,$(VT_VT_DIR)/$(TILE)) \
+	    || failed=1; \
+	echo "---- $(TOP), recovered"; \
+	$(call vt_level,$(TOP),build/signoff/$(TOP)_vt/layout/final.v,build/signoff/$(TOP)_vt/parasitics/TT.spef,$(ECO_TILE_VIEWS)/$(TILE)_TT.lib,$(VT_VT_DIR)/$(TOP)) \
+	    || failed=1; \
+	test $$failed -eq 0
