@@ -636,9 +636,10 @@ hold-buffers: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.def
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Each level's views for chip integration, gathered from its finished layout
-# and its sign-off run: GDS, LEF abstract, Liberty at SS and FF, netlist,
-# parasitics at SS and FF and the constraints of both modes.
+# Each recovered level's views for chip integration, gathered from its
+# layout, its views and its sign-off run: GDS, LEF abstract, Liberty at SS
+# and FF, netlist, parasitics at SS and FF, the constraints of both modes,
+# and the Vt mix and leakage records before and after the recovery.
 HANDOFF_DIR := build/handoff
 TOP_VIEW_DIR := $(TOP_DIR)/views
 
@@ -650,20 +651,22 @@ $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_VIEW_DIR)/views.md5 $(TOP_DIR)/6_final.def
 
 $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_SS.lib ;
 
-# handoff_level LEVEL,VIEW_DIR,SIGNOFF_RUN
+# handoff_level LEVEL,LAYOUT_DIR,VIEW_DIR,SIGNOFF_RUN
 handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
-    cp build/$(1)/6_final.gds $(2)/$(1).lef $(2)/$(1)_SS.lib $(2)/$(1)_FF.lib $(HANDOFF_DIR)/$(1)/ && \
-    cp $(3)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
-    cp $(3)/parasitics/SS.spef $(HANDOFF_DIR)/$(1)/$(1)_SS.spef && \
-    cp $(3)/parasitics/FF.spef $(HANDOFF_DIR)/$(1)/$(1)_FF.spef && \
+    cp $(2)/6_final.gds $(3)/$(1).lef $(3)/$(1)_SS.lib $(3)/$(1)_FF.lib $(HANDOFF_DIR)/$(1)/ && \
+    cp $(4)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
+    cp $(4)/parasitics/SS.spef $(HANDOFF_DIR)/$(1)/$(1)_SS.spef && \
+    cp $(4)/parasitics/FF.spef $(HANDOFF_DIR)/$(1)/$(1)_FF.spef && \
     cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
 
 .PHONY: handoff
-handoff: views $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_DIR)/$(TOP)_FF.lib
-	$(call handoff_level,$(TILE),$(TILE_VIEW_DIR),build/signoff/$(TILE))
-	$(call handoff_level,$(TOP),$(TOP_VIEW_DIR),build/signoff/$(TOP))
-	rm -rf $(HANDOFF_DIR)/vt_records
-	cp -r $(VT_DIR) $(HANDOFF_DIR)/vt_records
+handoff: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_VIEWS)/$(TOP)_FF.lib
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,$(TILE),$(ECO_TILE_DIR),$(ECO_TILE_VIEWS),build/signoff/$(TILE)_vt)
+	$(call handoff_level,$(TOP),$(ECO_TOP_DIR),$(ECO_TOP_VIEWS),build/signoff/$(TOP)_vt)
+	mkdir -p $(HANDOFF_DIR)/vt_records
+	cp -r $(VT_DIR) $(HANDOFF_DIR)/vt_records/closed
+	cp -r $(VT_VT_DIR) $(HANDOFF_DIR)/vt_records/recovered
 	ls -l $(HANDOFF_DIR)/*
 
 # ============================================================================

@@ -15,28 +15,42 @@ behaviour at the pins is given in the Combahee-CORR Interface Specification.
 1 Views
 =======
 
-``make signoff`` builds both levels and runs their sign-off, and ``make
-handoff`` then gathers each level's views into ``build/handoff/LEVEL/``.
-Nothing in the table is committed. The files of a level are listed below.
+The views handed over are those of the recovered design: the closed levels
+after the threshold-voltage recovery, an ECO that only changes cells'
+masters between threshold voltages of one footprint (``eco/``). ``make
+eco-tile eco-top`` makes the recovered levels from the closed ones, ``make
+signoff-tile-vt signoff-top-vt`` signs them off, and ``make handoff`` then
+gathers each level's views into ``build/handoff/LEVEL/``. Nothing in the
+table is committed.
 
-=====================  ==============================================
-View                   File in ``build/handoff/LEVEL/``
-=====================  ==============================================
-GDS                    ``6_final.gds``
-LEF abstract           ``LEVEL.lef``
-Liberty, SS and FF     ``LEVEL_SS.lib``, ``LEVEL_FF.lib``
-Netlist                ``LEVEL.v``
-Parasitics, SS and FF  ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
-Constraints by mode    ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-=====================  ==============================================
+=====================  =========================  =============================================
+View                   File in                    Source
+                       ``build/handoff/LEVEL/``
+=====================  =========================  =============================================
+GDS                    ``6_final.gds``            the recovered layout, ``build/eco/LEVEL``
+LEF abstract           ``LEVEL.lef``              written from the recovered layout
+Liberty, SS            ``LEVEL_SS.lib``           written from the recovered layout, SS alone
+Liberty, FF            ``LEVEL_FF.lib``           written from the recovered layout, FF alone
+Netlist                ``LEVEL.v``                the recovered level's sign-off run
+Parasitics, SS and FF  ``LEVEL_SS.spef``,         the recovered level's sign-off run
+                       ``LEVEL_FF.spef``
+Constraints by mode    ``LEVEL.func.sdc``,        ``constraints/``
+                       ``LEVEL.shift.sdc``
+=====================  =========================  =============================================
 
-The Vt mix and leakage records of both levels are gathered into
-``build/handoff/vt_records``.
+The Vt mix and leakage records of both levels, before and after the
+recovery, are gathered into ``build/handoff/vt_records/closed`` and
+``build/handoff/vt_records/recovered``. ``runs/`` names the run and commit
+of each figure.
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from the constraints without ``set_driving_cell``, so that its hold arcs
-carry the fast corner's delays. The SRAM views of the platform are typical
-only, so every figure that rests on them is an estimate.
+carry the fast corner's delays. The top's views see the tiles through the
+recovered tile's own views, so the top's arcs through a tile rest on an
+abstract of it and are estimates against flat timing; ``make flat-timing``
+times the top flat with the tiles' own netlists and parasitics. The SRAM
+views of the platform are typical only, so every figure that rests on them
+(the SRAM pins' slacks, the register files' 3 mW) is an estimate.
 
 2 Pins
 ======

@@ -6,8 +6,11 @@
 # cells to higher threshold voltages where the slack allows
 # (eco/vt_recover.tcl) and writes its own build folder, build/eco/LEVEL,
 # with the new DEF, the database for the views, the GDS and the swap list.
-# The parasitics are the sign-off command's own extraction of the closed
-# level (its parasitics check alone, in build/eco/LEVEL/ext). Wires are not
+# The parasitics are the closed level's own extraction, from which its
+# timing views are written too. (With the sign-off command's extraction,
+# some 5 ps less pessimistic on the tile's worst paths, the recovered tile
+# kept its 10 ps at sign-off, but its view, written from the level's own
+# extraction, missed the period by 6 ps at the top.) Wires are not
 # touched, so that extraction holds for the recovered level too.
 #
 # The tile's ECO runs first. The top's ECO times the top against the
@@ -25,12 +28,9 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 10
 ECO_SLACK_FLOOR  ?= 10
 
-ECO_TILE_EXT := $(ECO_TILE_DIR)/ext
-ECO_TOP_EXT  := $(ECO_TOP_DIR)/ext
-
-# eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS
+# eco_level LEVEL,DEF,SPEF,OUT,TILE_VIEWS
 eco_level = mkdir -p $(4) && \
-    ECO_LEVEL=$(1) ECO_DEF=$(2) ECO_SPEF_DIR=$(3) ECO_OUT=$(4) ECO_TILE_VIEWS=$(5) \
+    ECO_LEVEL=$(1) ECO_DEF=$(2) ECO_SPEF=$(3) ECO_OUT=$(4) ECO_TILE_VIEWS=$(5) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SLACK_FLOOR=$(ECO_SLACK_FLOOR) \
     $(call run_pnr,eco/vt_recover.tcl,$(4)/vt_recover.log)
@@ -41,12 +41,8 @@ $(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_SETUP_MA
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
-$(ECO_TILE_EXT)/report.json: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
-	signoff run signoff/$(TILE).toml --only parasitics --out $(ECO_TILE_EXT) > $(ECO_TILE_DIR)/ext.log 2>&1 \
-	    || { cat $(ECO_TILE_DIR)/ext.log; false; }
-
-$(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(ECO_TILE_EXT)/report.json
-	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(ECO_TILE_EXT)/parasitics,$(ECO_TILE_DIR),)
+$(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def
+	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(TILE_DIR)/6_final.spef,$(ECO_TILE_DIR),)
 	cp $(TILE_DIR)/6_final.spef $(ECO_TILE_DIR)/6_final.spef
 
 $(ECO_TILE_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
@@ -83,13 +79,8 @@ eco-tile: $(ECO_TILE_ALL)
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-$(ECO_TOP_EXT)/report.json: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
-	signoff run signoff/$(TOP).toml --only parasitics --out $(ECO_TOP_EXT) > $(ECO_TOP_DIR)/ext.log 2>&1 \
-	    || { cat $(ECO_TOP_DIR)/ext.log; false; }
-
-$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(ECO_TOP_EXT)/report.json \
-        $(ECO_TILE_ALL)
-	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(ECO_TOP_EXT)/parasitics,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
+$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(ECO_TILE_ALL)
+	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(TOP_DIR)/6_final.spef,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
 	cp $(TOP_DIR)/6_final.spef $(ECO_TOP_DIR)/6_final.spef
 
 $(ECO_TOP_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(ECO_TILE_VIEWS)/$(TILE).lef
@@ -125,7 +116,7 @@ signoff-top-vt: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
 # The same measure as make vt-mix, on the netlists and typical parasitics of
 # the recovered levels' sign-off runs, with the top seeing the recovered
 # tile's typical view.
-VT_VT_DIR := $(OWN_DIR)/vt_mix_vt
+VT_VT_DIR = $(OWN_DIR)/vt_mix_vt
 
 .PHONY: vt-mix-vt
 vt-mix-vt:
@@ -138,3 +129,15 @@ vt-mix-vt:
 	$(call vt_level,$(TOP),build/signoff/$(TOP)_vt/layout/final.v,build/signoff/$(TOP)_vt/parasitics/TT.spef,$(ECO_TILE_VIEWS)/$(TILE)_TT.lib,$(VT_VT_DIR)/$(TOP)) \
 	    || failed=1; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Views of the recovered top, for the hand-off
+# ----------------------------------------------------------------------------
+ECO_TOP_VIEWS := $(ECO_TOP_DIR)/views
+
+$(ECO_TOP_VIEWS)/$(TOP)_%.lib: $(ECO_TOP_DIR)/6_final.def flow/$(TILE)/abstract.tcl eco/$(TOP)_setup.tcl
+	mkdir -p $(ECO_TOP_VIEWS)
+	VIEW_SETUP=eco/$(TOP)_setup.tcl VIEW_STAGE=6_final VIEW_TREE=1 VIEW_CORNER=$* VIEW_DIR=$(ECO_TOP_VIEWS) \
+	    $(call run_pnr,flow/$(TILE)/abstract.tcl,$(ECO_TOP_DIR)/views_$*.log)
+
+$(ECO_TOP_VIEWS)/$(TOP).lef: $(ECO_TOP_VIEWS)/$(TOP)_SS.lib ;

@@ -23,6 +23,15 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 reason = "a Vt recovery swaps masters of one footprint on the routed tile"
 
 # ----------------------------------------------------------------------------
+# Goal of the recovery
+# ----------------------------------------------------------------------------
+# Leakage at the sign-off power corner (SS): 0.176 mW before the recovery
+# and 0.126 mW after it (runs/, Vt recovery); the bound keeps 3% over that.
+[[goal]]
+figure = "leakage_power_mw"
+max    = 0.130
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
