@@ -14,6 +14,21 @@ corr_tile,setup_slack_ns,0.039916
 corr_tile,synth_cells,21150
 corr_tile,timed_endpoints,13444
 corr_tile,wire_length_um,117278
+corr_tile_vt,bench_count_words_per_kcycle,1000
+corr_tile_vt,bench_cycles,11549
+corr_tile_vt,bench_latency_cycles,9
+corr_tile_vt,cell_area_um2,3384.57
+corr_tile_vt,core_area_um2,5765.98
+corr_tile_vt,die_area_um2,5931.84
+corr_tile_vt,excepted_endpoints,0
+corr_tile_vt,exceptions,2
+corr_tile_vt,hold_slack_ns,0.012627
+corr_tile_vt,period_ns,0.909
+corr_tile_vt,power_mw,10.3615
+corr_tile_vt,setup_slack_ns,0.014582
+corr_tile_vt,synth_cells,21150
+corr_tile_vt,timed_endpoints,13444
+corr_tile_vt,wire_length_um,117278
 corr_top,bench_count_words_per_kcycle,1000
 corr_top,bench_cycles,11549
 corr_top,bench_latency_cycles,9
