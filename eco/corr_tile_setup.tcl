@@ -5,4 +5,6 @@
 # build folder, so that flow/corr_tile/abstract.tcl writes the recovered
 # tile's LEF and timing views as it does the closed tile's.
 source flow/corr_tile/setup.tcl
-set build_dir build/eco/corr_tile
+# The session of one corner reads the recovered database and that corner's
+# sign-off extraction from a folder of its own.
+set build_dir build/eco/corr_tile/corner_$::env(VIEW_CORNER)

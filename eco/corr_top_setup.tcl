@@ -6,7 +6,9 @@
 # flow/corr_tile/abstract.tcl writes the recovered top's LEF and timing
 # views as it does the closed top's.
 source flow/corr_top/setup.tcl
-set build_dir  build/eco/corr_top
+# The session of one corner reads the recovered database and that corner's
+# sign-off extraction from a folder of its own.
+set build_dir build/eco/corr_top/corner_$::env(VIEW_CORNER)
 set tile_views build/eco/corr_tile/views
 set macro_lefs [list \
     $kit/lef/fakeregfile_128x64.lef \

@@ -6,12 +6,14 @@
 # cells to higher threshold voltages where the slack allows
 # (eco/vt_recover.tcl) and writes its own build folder, build/eco/LEVEL,
 # with the new DEF, the database for the views, the GDS and the swap list.
-# The parasitics are the closed level's own extraction, from which its
-# timing views are written too. (With the sign-off command's extraction,
-# some 5 ps less pessimistic on the tile's worst paths, the recovered tile
-# kept its 10 ps at sign-off, but its view, written from the level's own
-# extraction, missed the period by 6 ps at the top.) Wires are not
-# touched, so that extraction holds for the recovered level too.
+# The parasitics are the sign-off command's own extraction of the closed
+# level (its parasitics check alone, in build/eco/LEVEL/ext), for each
+# corner. Wires are not touched, so that extraction holds for the recovered
+# level too, and the recovered level's timing views are written from it,
+# one corner a session. (Timed on the level's own flow extraction, the
+# recovered top kept 10 ps there and missed setup by 5.7 ps at sign-off;
+# the closed tile's views, written from that extraction, are 5.5 ps more
+# pessimistic than the sign-off's on the tile's worst path.)
 #
 # The tile's ECO runs first. The top's ECO times the top against the
 # recovered tile's views, and its GDS takes the recovered tile's GDS.
@@ -28,9 +30,12 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 10
 ECO_SLACK_FLOOR  ?= 10
 
-# eco_level LEVEL,DEF,SPEF,OUT,TILE_VIEWS
+ECO_TILE_EXT := $(ECO_TILE_DIR)/ext
+ECO_TOP_EXT  := $(ECO_TOP_DIR)/ext
+
+# eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS
 eco_level = mkdir -p $(4) && \
-    ECO_LEVEL=$(1) ECO_DEF=$(2) ECO_SPEF=$(3) ECO_OUT=$(4) ECO_TILE_VIEWS=$(5) \
+    ECO_LEVEL=$(1) ECO_DEF=$(2) ECO_SPEF_DIR=$(3) ECO_OUT=$(4) ECO_TILE_VIEWS=$(5) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SLACK_FLOOR=$(ECO_SLACK_FLOOR) \
     $(call run_pnr,eco/vt_recover.tcl,$(4)/vt_recover.log)
@@ -41,9 +46,12 @@ $(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_SETUP_MA
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
-$(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def
-	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(TILE_DIR)/6_final.spef,$(ECO_TILE_DIR),)
-	cp $(TILE_DIR)/6_final.spef $(ECO_TILE_DIR)/6_final.spef
+$(ECO_TILE_EXT)/report.json: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
+	signoff run signoff/$(TILE).toml --only parasitics --out $(ECO_TILE_EXT) > $(ECO_TILE_DIR)/ext.log 2>&1 \
+	    || { cat $(ECO_TILE_DIR)/ext.log; false; }
+
+$(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(ECO_TILE_EXT)/report.json
+	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(ECO_TILE_EXT)/parasitics,$(ECO_TILE_DIR),)
 
 $(ECO_TILE_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -60,11 +68,19 @@ $(ECO_TILE_DIR)/6_final.gds: $(ECO_TILE_DIR)/6_final.def $(ECO_TILE_DIR)/klayout
 	rm $(@:.gds=.merged.gds)
 
 # The recovered tile's views, each corner in a session of its own, from the
-# same script as the closed tile's.
+# same script as the closed tile's. Each session reads the database from a
+# folder of its corner, build/eco/LEVEL/corner_CORNER, which holds a link to
+# the recovered database and that corner's sign-off extraction.
 ECO_TILE_VIEWS := $(ECO_TILE_DIR)/views
+
+# corner_dir LEVEL_DIR,CORNER
+corner_dir = mkdir -p $(1)/corner_$(2) && \
+    ln -sfn ../6_final.odb $(1)/corner_$(2)/6_final.odb && \
+    ln -sfn ../ext/parasitics/$(2).spef $(1)/corner_$(2)/6_final.spef
 
 $(ECO_TILE_VIEWS)/$(TILE)_%.lib: $(ECO_TILE_DIR)/6_final.def flow/$(TILE)/abstract.tcl eco/$(TILE)_setup.tcl
 	mkdir -p $(ECO_TILE_VIEWS)
+	$(call corner_dir,$(ECO_TILE_DIR),$*)
 	VIEW_SETUP=eco/$(TILE)_setup.tcl VIEW_STAGE=6_final VIEW_TREE=1 VIEW_CORNER=$* VIEW_DIR=$(ECO_TILE_VIEWS) \
 	    $(call run_pnr,flow/$(TILE)/abstract.tcl,$(ECO_TILE_DIR)/views_$*.log)
 
@@ -79,9 +95,13 @@ eco-tile: $(ECO_TILE_ALL)
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(ECO_TILE_ALL)
-	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(TOP_DIR)/6_final.spef,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
-	cp $(TOP_DIR)/6_final.spef $(ECO_TOP_DIR)/6_final.spef
+$(ECO_TOP_EXT)/report.json: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
+	signoff run signoff/$(TOP).toml --only parasitics --out $(ECO_TOP_EXT) > $(ECO_TOP_DIR)/ext.log 2>&1 \
+	    || { cat $(ECO_TOP_DIR)/ext.log; false; }
+
+$(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(ECO_TOP_EXT)/report.json \
+        $(ECO_TILE_ALL)
+	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(ECO_TOP_EXT)/parasitics,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
 
 $(ECO_TOP_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(ECO_TILE_VIEWS)/$(TILE).lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -137,6 +157,7 @@ ECO_TOP_VIEWS := $(ECO_TOP_DIR)/views
 
 $(ECO_TOP_VIEWS)/$(TOP)_%.lib: $(ECO_TOP_DIR)/6_final.def flow/$(TILE)/abstract.tcl eco/$(TOP)_setup.tcl
 	mkdir -p $(ECO_TOP_VIEWS)
+	$(call corner_dir,$(ECO_TOP_DIR),$*)
 	VIEW_SETUP=eco/$(TOP)_setup.tcl VIEW_STAGE=6_final VIEW_TREE=1 VIEW_CORNER=$* VIEW_DIR=$(ECO_TOP_VIEWS) \
 	    $(call run_pnr,flow/$(TILE)/abstract.tcl,$(ECO_TOP_DIR)/views_$*.log)
 

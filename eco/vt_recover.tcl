@@ -4,15 +4,15 @@
 # Moves cells of the routed database to a higher threshold voltage (SLVT to
 # RVT or LVT, LVT to RVT) wherever the slack after the swap keeps the
 # margins below. A Vt swap in this kit keeps the cell's outline and pins, so
-# placement and wiring stay as they are, and the level's extraction still
-# holds. Clock-network cells, registers and the tiles'
+# placement and wiring stay as they are, and the sign-off extraction of the
+# closed level still holds. Clock-network cells, registers and the tiles'
 # and SRAMs' views are left alone.
 #
 # Settings, from the environment:
 #   ECO_LEVEL         corr_tile or corr_top
 #   ECO_DEF           the closed database, as DEF
-#   ECO_SPEF          the level's own extraction, read by every corner: the
-#                     one that its timing views are written from
+#   ECO_SPEF_DIR      the sign-off command's extraction of the closed level,
+#                     SS.spef and FF.spef
 #   ECO_TILE_VIEWS    corr_top only: the recovered tile's LEF and Liberty
 #   ECO_OUT           folder for the new DEF, the swap list and the reports
 #   ECO_SETUP_MARGIN  setup slack (ps) that every path through a swapped
@@ -28,7 +28,7 @@
 
 set level      $::env(ECO_LEVEL)
 set start_def  $::env(ECO_DEF)
-set spef_file  $::env(ECO_SPEF)
+set spef_dir   $::env(ECO_SPEF_DIR)
 set out_dir    $::env(ECO_OUT)
 set setup_margin [expr {double($::env(ECO_SETUP_MARGIN))}]
 set hold_margin  [expr {double($::env(ECO_HOLD_MARGIN))}]
@@ -63,7 +63,7 @@ if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
     source $::env(ECO_EXTRA_SDC)
 }
 foreach corner $corners {
-    read_spef -corner $corner $spef_file
+    read_spef -corner $corner $spef_dir/$corner.spef
 }
 
 proc summary {label} {
