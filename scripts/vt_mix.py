@@ -131,12 +131,14 @@ def main():
             ok &= result(agree, "leakage by flavour",
                          f"{summed * 1e6:.1f} uW summed over the flavours"
                          + ("" if agree else f", not the level's {leakage[0] * 1e6:.1f} uW"))
-            print(f"      {'flavour':<8}{'cells':>9}{'%':>8}{'leakage (uW)':>14}{'%':>8}")
+            # The timer counts every cell with a timing view, ties and taps too.
+            timed = sum(count for count, _ in by_flavour.values())
+            print(f"      {'flavour':<8}{'timed':>9}{'%':>8}{'leakage (uW)':>14}{'%':>8}")
             for flavour, name in FLAVOURS:
                 count, watts = by_flavour[flavour]
-                print(f"      {name:<8}{count:>9}{100.0 * count / max(cells, 1):>8.1f}"
+                print(f"      {name:<8}{count:>9}{100.0 * count / max(timed, 1):>8.1f}"
                       f"{watts * 1e6:>14.2f}{100.0 * watts / max(summed, 1e-30):>8.1f}")
-            print(f"      {'total':<8}{sum(c for c, _ in by_flavour.values()):>9}{'':>8}"
+            print(f"      {'total':<8}{timed:>9}{100.0:>8.1f}"
                   f"{summed * 1e6:>14.2f}{100.0:>8.1f}")
 
     print(f"vt mix {args.level}: {'passed' if ok else 'failed'}")
