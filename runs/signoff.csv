@@ -24,24 +24,24 @@ corr_tile_vt,excepted_endpoints,0
 corr_tile_vt,exceptions,2
 corr_tile_vt,hold_slack_ns,0.012627
 corr_tile_vt,period_ns,0.909
-corr_tile_vt,power_mw,10.3615
-corr_tile_vt,setup_slack_ns,0.014582
+corr_tile_vt,power_mw,10.3423
+corr_tile_vt,setup_slack_ns,0.010119
 corr_tile_vt,synth_cells,21150
 corr_tile_vt,timed_endpoints,13444
 corr_tile_vt,wire_length_um,117278
 corr_top,bench_count_words_per_kcycle,1000
 corr_top,bench_cycles,11549
 corr_top,bench_latency_cycles,9
-corr_top,cell_area_um2,8359.01
+corr_top,cell_area_um2,8024.04
 corr_top,core_area_um2,195015
 corr_top,die_area_um2,196935
 corr_top,excepted_endpoints,300
 corr_top,exceptions,8
-corr_top,hold_slack_ns,0.010932
+corr_top,hold_slack_ns,0.010528
 corr_top,max_delays_ns,0.909
 corr_top,period_ns,0.909
-corr_top,power_mw,368.979
-corr_top,setup_slack_ns,0.01483
+corr_top,power_mw,366.498
+corr_top,setup_slack_ns,0.039697
 corr_top,synth_cells,32393
 corr_top,timed_endpoints,43968
-corr_top,wire_length_um,1.10912e+06
+corr_top,wire_length_um,1.069e+06
