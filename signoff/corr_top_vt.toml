@@ -24,6 +24,16 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 reason = "a Vt recovery swaps masters of one footprint on the routed top"
 
 # ----------------------------------------------------------------------------
+# Goal of the recovery
+# ----------------------------------------------------------------------------
+# Leakage at the sign-off power corner (SS), tiles and SRAMs included:
+# 2.79 mW before the recovery and 2.38 mW after it (runs/, Vt recovery);
+# the bound holds it there.
+[[goal]]
+figure = "leakage_power_mw"
+max    = 2.40
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
