@@ -25,40 +25,54 @@ integration, and `runs/` the implementation runs.
 
 ## Status
 
-The design is **not signed off**. `corr_tile` passes its whole sign-off
-run (`SIGNOFF PASS corr_tile: 27 passed`, run 004 and again from a clean
-checkout in run 006). `corr_top` is routed to GDS with its sixteen tiles;
-its first whole sign-off run (run 005, commit `0e4afc2`) passed 29
-checks, timing, IR drop, DRC, LVS, gate-level simulation, mutants, coverage
-and the tile's levels check among them, and failed crossings, since mended
-in the configuration. A second whole run with `--record` then failed only
-the record check, on a stale pending row that is now removed, and an
-`--only slack,clocks,record` run passes. No whole run has been made since,
-so the top is not signed off. The RTL is frozen at commit
-`adf4072` (specification, section 10). The table compares each target with
-the latest measured figure and names the run and commit it comes from.
+The frozen design is **signed off at both levels**, at commit `6853a2a`:
+one `make signoff` from a clean checkout of that commit (run 007) gave
+`SIGNOFF PASS corr_tile: 27 passed` and `SIGNOFF PASS corr_top: 29 passed`, with the
+top's levels check reading the tile's run of the same `make signoff`, and
+the project's own checks passing on the two routed levels: flat timing,
+the scan shift of every chain, the four-state and random-start reset runs,
+the Vt mix, the clock measures and the IR drop with the bump array shifted
+by half a pitch in x, in y and in both. The RTL is frozen at commit
+`adf4072` (specification, section 10). The table compares each target
+with the figure of run 007 unless it names another run.
+
+The threshold-voltage recovery (`eco/`) is written and has run on the
+working build of the same layouts (run 008): the recovered tile passes
+its whole sign-off run (`SIGNOFF PASS corr_tile_vt: 28 passed`); the
+recovered top has passed the frozen-layout, slack, electrical and clock
+checks but no whole run yet, so the recovered design is **not signed off**
+and release 1.0 is not made. Timed flat, the recovered tiles keep only
+2.5 ps of setup at SS (run 008, section 4).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, mode func | 0.909 ns, slack >= 0 | tile +39.9 ps, top +14.8 ps, flat +35.1 ps | runs 004, 005, 006; commits 2726dcf, 0e4afc2 |
-| Hold at SS and FF | slack >= 0 | tile +13.0 ps, top +10.9 ps, flat +6.4 ps (FF) | runs 004, 005, 006 |
-| Latency, last pair to count word | <= 11 cycles, fixed | 9 cycles for every word | bench `workload`, commit 8f827c1 and later |
-| Count words per 1,000 cycles | >= 1,000 | 1,000 | bench `workload` |
-| Outline | 1.2:1, west and east long | tile 70.416 x 84.240 um, top 405.216 x 486.000 um | runs 001, 002 |
-| Utilization | tile 58%, top 54% | tile 58.0% placed, top 54% at the floorplan (55.8% routed) | runs 001, 002, 005 |
-| Plain channels between tiles | <= 10 um | 9.984 um (on the 0.048 um track grid) | run 005 |
-| Layers | tile M1-M6, top M7, power M8-M9 | as specified, 0 router violations | runs 004, 005 |
-| Static IR drop at SS | tile 1.0%, top 2.0% | tile 0.34%, top 1.95% | runs 004, 005 |
-| Scan chains | <= 500 flops, within partition | tile 8 of 418 to 419, top 20 of 432 to 433, all 156 flushed | run 006 (`make scan-shift`) |
-| Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 7.7% / 59.3%, top 10.3% / 83.6% of cells | run 006 (`make vt-mix`) |
-| TT leakage | recorded | tile 22.4 uW, top 85.5 uW of own cells | run 006 (`make vt-mix`) |
-| Cells (synthesis) | tile 21,000, top 20,000 planned | tile 21,150, top 32,426 (370,826 in all) | runs 001, 002 |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top: last whole run failed record only, on a stale pending row (removed) | `signoff/reports/`, runs 004 to 006 |
+| Setup at SS, mode func | 0.909 ns, slack >= 0 | tile +39.9 ps, top +39.7 ps, flat +39.5 ps | run 007, commit 6853a2a |
+| Hold at SS and FF | slack >= 0 | tile +13.0 ps, top +10.5 ps, flat +4.5 ps (FF) | run 007 |
+| Latency, last pair to count word | <= 11 cycles, fixed | 9 cycles for every word | bench `workload`, run 007 |
+| Count words per 1,000 cycles | >= 1,000 | 1,000 | bench `workload`, run 007 |
+| Outline | 1.2:1, west and east long | tile 70.416 x 84.240 um, top 405.216 x 486.000 um | run 007 |
+| Die area (goal at RTL freeze) | tile <= 5,932 um2, top <= 196,935 um2 | tile 5,931.8 um2, top 196,935.1 um2 | run 007 (goals) |
+| Utilization | tile 58%, top 54% | tile 59.2%, top 55.6% routed | run 007 |
+| Plain channels between tiles | <= 10 um | 9.984 um (on the 0.048 um track grid) | run 005, same floorplan |
+| Layers | tile M1-M6, top M7, power M8-M9 | as specified, 0 router and 0 DRC violations | run 007 |
+| Static IR drop at SS | tile 1.0%, top 2.0% | tile 0.34%, top 1.49%; top at the worst bump alignment 1.80% | run 007 |
+| Scan chains | <= 500 flops, within partition | tile 8 of 418 to 419 flops, top 20 of 432 to 433; 156 flushed: the tile's 8 alone, and the top's 148 through its ports (128 in the tiles, 20 its own) | run 007 (`make scan-shift`) |
+| Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 7.7% / 59.3%, top 12.2% / 80.8% of cells | run 007 (`make vt-mix`) |
+| TT leakage | recorded | tile 22.4 uW, top 100.6 uW of own cells | run 007 (`make vt-mix`) |
+| Cells (synthesis) | tile 21,000, top 20,000 planned | tile 21,150, top 32,393 (370,793 in all) | run 007 |
+| Sign-off | SIGNOFF PASS at both levels | both PASS (frozen design); recovered design: tile PASS, top not yet | runs 007, 008; `signoff/reports/` |
 
-Excerpts of the sign-off reports are in `signoff/reports/`, and the layout
-pictures in `doc/images/`. The Vt mix already meets its limits at both
-levels, so the recovery ECO and its before-and-after leakage record have not
-been run.
+Excerpts of the sign-off reports of run 007 are in `signoff/reports/`, and
+the layout pictures of its layouts in `doc/images/`.
+
+What went unchecked or is estimated: the sign-off DRC deck runs on a
+sample of the die's windows, not on all of them (in run 007, 402 of the
+top's 2,009 and 36 of the tile's 72); the kit has no antenna rules, so
+antennas are not checked; the SRAM views are typical only, so the
+slacks at the SRAM pins and the SRAMs' 3 mW are estimates; the IR drop rests
+on an assumed bump array, which the integration notes state as a
+requirement on the chip; the top is timed by the tile's views in sign-off
+and flat only by the project's own check.
 
 ## Building and testing
 
@@ -72,11 +86,18 @@ both levels, and holds the placed levels to the floorplan and scan targets.
 It takes about 20 minutes with 8 threads.
 
 `make signoff` rebuilds both levels from their sources to GDS and runs the
-sign-off command on the tile and then the top, followed by the project's own
-checks (flat timing, scan shift, four-state reset, Vt mix and clock
-measures). It needs the machine to itself, with about 25 GB of free memory.
-`make handoff` then gathers the views for chip integration, and `make
-test-long` runs the 4,100-frame servo case.
+sign-off command on the tile (beside the top's synthesis and layout) and
+then on the top, followed by the project's own checks: flat timing, scan
+shift, four-state reset, Vt mix, clock measures and the top's IR drop at
+three more alignments of the bump array (`make ir-alignments`). It needs
+the machine to itself, with about 25 GB of free memory, and took 146
+minutes in run 007; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make eco-tile eco-top` makes the Vt-recovered levels from the closed ones
+(`eco/`), `make signoff-tile-vt signoff-top-vt` signs them off, `make
+vt-mix-vt` measures their Vt mix and leakage, and `make handoff` then
+gathers the recovered views for chip integration. `make hold-buffers`
+counts each level's hold buffers by class, and `make test-long` runs the
+4,100-frame servo case.
 
 The tools the project needs are listed below.
 
