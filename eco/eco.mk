@@ -26,22 +26,26 @@ ECO_TOP_DIR  := $(ECO_DIR)/$(TOP)
 # at SS in mode func on every path through a swapped cell, and hold slack at
 # SS and FF for the whole level (or its closed value, if lower). Cells with
 # less setup slack than the floor are not tried.
-ECO_SETUP_MARGIN ?= 10
+# The tile keeps 10 ps more: timed flat inside the top, through the top's
+# clock tree, the tile recovered with 10 ps kept only 2.5 ps on its worst
+# path (run 008).
+ECO_TILE_SETUP_MARGIN ?= 20
+ECO_TOP_SETUP_MARGIN  ?= 10
 ECO_HOLD_MARGIN  ?= 10
 ECO_SLACK_FLOOR  ?= 10
 
 ECO_TILE_EXT := $(ECO_TILE_DIR)/ext
 ECO_TOP_EXT  := $(ECO_TOP_DIR)/ext
 
-# eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS
+# eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS,SETUP_MARGIN
 eco_level = mkdir -p $(4) && \
     ECO_LEVEL=$(1) ECO_DEF=$(2) ECO_SPEF_DIR=$(3) ECO_OUT=$(4) ECO_TILE_VIEWS=$(5) \
-    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+    ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SLACK_FLOOR=$(ECO_SLACK_FLOOR) \
     $(call run_pnr,eco/vt_recover.tcl,$(4)/vt_recover.log)
 
-$(call stamp,$(ECO_TILE_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR))
-$(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR))
+$(call stamp,$(ECO_TILE_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_TILE_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR))
+$(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR))
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -51,7 +55,7 @@ $(ECO_TILE_EXT)/report.json: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
 	    || { cat $(ECO_TILE_DIR)/ext.log; false; }
 
 $(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(ECO_TILE_EXT)/report.json
-	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(ECO_TILE_EXT)/parasitics,$(ECO_TILE_DIR),)
+	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(ECO_TILE_EXT)/parasitics,$(ECO_TILE_DIR),,$(ECO_TILE_SETUP_MARGIN))
 
 $(ECO_TILE_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -101,7 +105,7 @@ $(ECO_TOP_EXT)/report.json: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE
 
 $(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(ECO_TOP_EXT)/report.json \
         $(ECO_TILE_ALL)
-	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(ECO_TOP_EXT)/parasitics,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS))
+	$(call eco_level,$(TOP),$(TOP_DIR)/6_final.def,$(ECO_TOP_EXT)/parasitics,$(ECO_TOP_DIR),$(ECO_TILE_VIEWS),$(ECO_TOP_SETUP_MARGIN))
 
 $(ECO_TOP_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(ECO_TILE_VIEWS)/$(TILE).lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
