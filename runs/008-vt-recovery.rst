@@ -8,8 +8,10 @@
 ``make eco-tile eco-top`` ran the recovery of ``eco/vt_recover.tcl`` on the
 closed tile and top of the working build, which are the same files as
 those of run 007 (the top's final DEF was compared and is equal), at
-commit ``9a92c02``. The recovered tile was then signed off whole and the
-recovered top in part:
+commit ``9a92c02`` with 10 ps of setup margin on both levels, and again at
+commit ``19df667`` with 20 ps on the tile (section 4). Sections 2 and 3
+give the first pass. Each time the recovered tile was signed off whole and
+the recovered top in part:
 
 * ``make signoff-tile-vt`` with ``--record``: ``SIGNOFF PASS corr_tile_vt:
   28 passed``, the frozen check among them.
@@ -125,14 +127,45 @@ parasitics (``make flat-timing`` on these runs): setup +2.5 ps at SS
 tiles 0, 1 and 3, and hold +4.5 ps at FF (closed: +4.5 ps); mode
 ``shift`` +850.9 ps of setup.
 
-4. Open
+4. Second pass: 20 ps on the tile
+=================================
+
+Flat, the first pass's recovered tiles kept only 2.5 ps on their worst
+path, 7.6 ps less than the tile's own sign-off gives it (+10.1 ps), since
+flat timing reaches each tile's clock through the top's tree with its
+derates. The tile was recovered again with 20 ps of setup margin (commit
+``19df667``), the top with 10 ps as before; everything else is as in
+sections 2 and 3. The top's ECO swapped the same 10,112 cells, and its DEF
+is the same file.
+
+=====================================  ===================  ===================
+Figure                                 First pass (10 ps)   Second pass (20 ps)
+=====================================  ===================  ===================
+Tile cells swapped                     4,945                4,551
+Tile SLVT / LVT / RVT share            4.5 / 16.3 / 79.2%   4.7 / 17.8 / 77.5%
+Tile leakage at TT                     15.49 uW             16.01 uW
+Tile leakage at SS (sign-off)          0.126 mW             0.130 mW
+Tile setup at SS (sign-off)            +10.1 ps             +20.0 ps
+Tile hold at FF (sign-off)             +12.6 ps             +12.7 ps
+Tile view's minimum period             899.0 ps             889.1 ps
+Tile sign-off                          PASS, 28 passed      PASS, 28 passed
+Top setup at SS (sign-off, partial)    +9.9 ps              +9.9 ps
+Flat setup at SS, worst                +2.5 ps              +9.1 ps
+Flat hold at FF, worst                 +4.5 ps              +4.5 ps
+Macro's own cells' leakage at TT       277.3 uW             285.7 uW
+=====================================  ===================  ===================
+
+The second pass's flat worst path is ``row_q[10]`` to cell (1, 1)
+``acc_re[10]`` inside tile 1, still 11 ps under the tile's own figure.
+The macro's own cells leak 38% less at TT than closed (458.3 uW). The
+recovered tile's leakage goal now stands at 0.131 mW. The rows of
+``corr_tile_vt`` in ``runs/signoff.csv`` come from the second pass.
+
+5. Open
 =======
 
 * The recovered top has no whole sign-off run, and the release run, which
   rebuilds both levels from a clean checkout and applies the ECOs, has not
   been made.
-* Flat, the recovered tiles' worst paths keep only 2.5 ps, 7.6 ps less than
-  the tile's own sign-off gives the same path (+10.1 ps). The tile is
-  recovered alone; a margin that also holds flat (the clock reaching each
-  tile through the top's tree, with its derates) is the next step, for
-  example recovering the tile with 20 ps.
+* Flat timing inside the tiles reads 7 to 11 ps under the tile's own
+  sign-off on the same path; the tile's 20 ps margin leaves +9.1 ps flat.

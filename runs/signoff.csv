@@ -22,10 +22,10 @@ corr_tile_vt,core_area_um2,5765.98
 corr_tile_vt,die_area_um2,5931.84
 corr_tile_vt,excepted_endpoints,0
 corr_tile_vt,exceptions,2
-corr_tile_vt,hold_slack_ns,0.012627
+corr_tile_vt,hold_slack_ns,0.012694
 corr_tile_vt,period_ns,0.909
-corr_tile_vt,power_mw,10.3423
-corr_tile_vt,setup_slack_ns,0.010119
+corr_tile_vt,power_mw,10.3687
+corr_tile_vt,setup_slack_ns,0.019981
 corr_tile_vt,synth_cells,21150
 corr_tile_vt,timed_endpoints,13444
 corr_tile_vt,wire_length_um,117278

@@ -26,10 +26,11 @@ reason = "a Vt recovery swaps masters of one footprint on the routed tile"
 # Goal of the recovery
 # ----------------------------------------------------------------------------
 # Leakage at the sign-off power corner (SS): 0.176 mW before the recovery
-# and 0.126 mW after it (runs/, Vt recovery); the bound holds it there.
+# and 0.130 mW after it with 20 ps of setup margin (runs/, Vt recovery);
+# the bound keeps it within 1% of that.
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.130
+max    = 0.131
 
 # ----------------------------------------------------------------------------
 # Modes

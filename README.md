@@ -41,8 +41,9 @@ working build of the same layouts (run 008): the recovered tile passes
 its whole sign-off run (`SIGNOFF PASS corr_tile_vt: 28 passed`); the
 recovered top has passed the frozen-layout, slack, electrical and clock
 checks but no whole run yet, so the recovered design is **not signed off**
-and release 1.0 is not made. Timed flat, the recovered tiles keep only
-2.5 ps of setup at SS (run 008, section 4).
+and release 1.0 is not made. The tile is recovered with 20 ps of setup
+margin, since timed flat inside the top a tile recovered with 10 ps kept
+only 2.5 ps; with 20 ps it keeps 9.1 ps flat (run 008, section 4).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
