@@ -299,6 +299,10 @@ endif
 
 CHECK_LIB := scripts/check_lib.tcl
 
+# The tile's views that the top's checks read: the closed tile's, or the
+# recovered tile's for the recovered top (make signoff sets them).
+OWN_TILE_VIEWS ?= $(TILE_VIEW_DIR)
+
 $(OWN_DIR)/top_placed/$(TOP).v: $(TOP_DIR)/$(TOP_STAGE).odb scripts/export_level.tcl $(CHECK_LIB)
 	mkdir -p $(dir $@)
 	EXPORT_DB=$< EXPORT_DIR=$(@D) EXPORT_DESIGN=$(TOP) EXPORT_MACRO_LIBS=$(TILE_VIEW_DIR)/$(TILE)_SS.lib \
@@ -471,7 +475,7 @@ vt-mix: $(TOP_NETLIST)
 	echo "---- $(TILE)"; \
 	$(call vt_level,$(TILE),$(TILE_NETLIST),$(call tile_spef,TT),,$(VT_DIR)/$(TILE)) || failed=1; \
 	echo "---- $(TOP)"; \
-	$(call vt_level,$(TOP),$(TOP_NETLIST),$(call top_spef,TT),$(TILE_VIEW_DIR)/$(TILE)_TT.lib,$(VT_DIR)/$(TOP)) \
+	$(call vt_level,$(TOP),$(TOP_NETLIST),$(call top_spef,TT),$(OWN_TILE_VIEWS)/$(TILE)_TT.lib,$(VT_DIR)/$(TOP)) \
 	    || failed=1; \
 	test $$failed -eq 0
 
@@ -529,7 +533,7 @@ clock-report: $(TOP_NETLIST)
 	for corner in SS TT FF; do \
 	    echo "---- $(TOP) $$corner"; \
 	    mkdir -p $(CLOCK_DIR)/$(TOP); \
-	    $(call clock_session,$(TOP),$$corner,$(TOP_NETLIST),$(call top_spef,$$corner),$(TILE_VIEW_DIR)/$(TILE)_$$corner.lib,scan_* rst_n,$(CLOCK_DIR)/$(TOP)) \
+	    $(call clock_session,$(TOP),$$corner,$(TOP_NETLIST),$(call top_spef,$$corner),$(OWN_TILE_VIEWS)/$(TILE)_$$corner.lib,scan_* rst_n,$(CLOCK_DIR)/$(TOP)) \
 	        || failed=$$((failed + 1)); \
 	done; \
 	echo "clock report: $$failed of 6 sessions failed"; \
@@ -556,18 +560,43 @@ clock-report-selftest:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Both levels from their sources to GDS, the sign-off command on the tile and
-# then on the top, whose levels check reads the tile's run, and the project's
-# own checks on the routed levels. The tile's sign-off run goes side by side
-# with the top's synthesis and layout, which need only the tile's views: these
-# are made first, since the top's stages are stamped with their content. The
-# top's IR drop is also judged with the assumed bump array shifted by half a
-# pitch (ir-alignments). Every part runs, and the target fails if any part
-# failed.
-OWN_CHECKS := flat-timing scan-shift reset-x vt-mix clock-report ir-alignments
+# make signoff is the release flow. Both levels are built from their sources
+# to GDS; the tile's views are made first, since the top's stages are
+# stamped with their content. Each closed level then gets its Vt recovery
+# (eco/eco.mk), and the sign-off command runs with the release bars on the
+# recovered tile and then on the recovered top, whose levels check reads the
+# recovered tile's run. The recovered tile's chain (extraction, recovery,
+# views, sign-off) goes side by side with the top's synthesis and layout.
+# The project's own checks then read the recovered levels' sign-off runs:
+# flat timing, scan shift, reset from an unknown state, clock measures, the
+# IR drop at shifted bump alignments, and the Vt mix and leakage after the
+# recovery and, from the extraction runs of the closed levels, before it.
+# Every part runs, and the target fails if any part failed.
+#
+# make signoff-frozen signs off the closed levels, without the recovery, and
+# runs the same own checks on them.
+OWN_CHECKS      := flat-timing scan-shift reset-x vt-mix clock-report ir-alignments
+RELEASE_FLAGS   := --release $(SIGNOFF_FLAGS)
+RELEASE_CHECKS  := flat-timing scan-shift reset-x clock-report ir-alignments
+RELEASE_OWN     := TILE_RUN=build/signoff/$(TILE)_vt TOP_RUN=build/signoff/$(TOP)_vt \
+    OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=signoff/$(TOP)_vt.toml \
+    IR_DEF=$(ECO_TOP_DIR)/6_final.def IR_NEEDS="$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds"
+CLOSED_RECORDS  := TILE_RUN=$(ECO_TILE_EXT) TOP_RUN=$(ECO_TOP_EXT)
 
-.PHONY: signoff
+.PHONY: signoff signoff-frozen
 signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" signoff-tile-vt top-finish || failed=1; \
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS="$(RELEASE_FLAGS)" signoff-top-vt || failed=1; \
+	for check in $(RELEASE_CHECKS); do \
+	    $(MAKE) --no-print-directory $(RELEASE_OWN) $$check || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory vt-mix-vt || failed=1; \
+	$(MAKE) --no-print-directory $(CLOSED_RECORDS) vt-mix || failed=1; \
+	test $$failed -eq 0
+
+signoff-frozen:
 	@failed=0; \
 	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile top-finish || failed=1; \
@@ -575,7 +604,7 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory TOP_RUN=build/signoff/$(TOP) $$check || failed=1; \
 	done; \
-		test $$failed -eq 0
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # IR drop against the bump array's alignment
@@ -585,19 +614,23 @@ signoff:
 # shifted by half a pitch in x, in y or in both; scripts/bump_sources.py
 # writes a copy of the configuration with its feed points, and the sign-off
 # command's own ir check runs on it. The unshifted array must give the
-# configuration's own points.
+# configuration's own points. The closed top is read by default; make
+# signoff reads the recovered one, whose wires and straps are the same.
 IR_DIR        := build/ir
 IR_PITCH      := 50
 IR_ALIGNMENTS := x:25:0 y:0:25 xy:25:25
 
+IR_DEF        ?= $(TOP_DIR)/6_final.def
+IR_CONFIG     ?= signoff/$(TOP).toml
+IR_NEEDS      ?= $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
 .PHONY: ir-alignments
-ir-alignments: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
+ir-alignments: $(IR_NEEDS)
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	python3 scripts/bump_sources.py --def $(TOP_DIR)/6_final.def --config signoff/$(TOP).toml \
+	python3 scripts/bump_sources.py --def $(IR_DEF) --config $(IR_CONFIG) \
 	    --pitch $(IR_PITCH) --compare
 	@for entry in $(IR_ALIGNMENTS); do \
 	    name=$${entry%%:*}; rest=$${entry#*:}; \
-	    python3 scripts/bump_sources.py --def $(TOP_DIR)/6_final.def --config signoff/$(TOP).toml \
+	    python3 scripts/bump_sources.py --def $(IR_DEF) --config $(IR_CONFIG) \
 	        --pitch $(IR_PITCH) --shift-x $${rest%%:*} --shift-y $${rest#*:} \
 	        --name $(TOP)_ir_$$name --out $(IR_DIR)/$(TOP)_ir_$$name.toml || exit 1; \
 	done
@@ -618,6 +651,30 @@ ir-alignments: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
 	done; \
 	echo "ir alignments: $$failed of $(words $(IR_ALIGNMENTS)) failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Pictures of the recovered top
+# ----------------------------------------------------------------------------
+# The layout as doc/images/corr_top_routed.png draws the closed top, and a
+# map of every standard cell by threshold voltage, the tiles' own cells
+# drawn in each tile (scripts/vt_map.py: RVT grey, LVT blue, SLVT red).
+doc/images/$(TOP)_recovered.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(TILE).lef flow/lib/picture.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(ECO_TOP_DIR)/6_final.png LAYOUT_DENSITY=2 \
+	    LAYOUT_LEFS="$(TOP_RAM_LEFS) $(ECO_TILE_VIEWS)/$(TILE).lef" \
+	    LAYOUT_HIDDEN_LAYERS="M8 M9 V7 V8" QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_init -exit flow/lib/picture.tcl > $(ECO_TOP_DIR)/picture.log 2>&1
+	convert $(ECO_TOP_DIR)/6_final.png -colors 16 $@
+
+doc/images/$(TOP)_vt_map.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(TILE).lef \
+        scripts/vt_map.py
+	mkdir -p $(dir $@)
+	python3 scripts/vt_map.py --def $< --lef $(KIT_CELL_LEFS) $(TOP_RAM_LEFS) $(ECO_TILE_VIEWS)/$(TILE).lef \
+	    --block $(TILE)=$(ECO_TILE_DIR)/6_final.def --out $(ECO_TOP_DIR)/vt_map.ppm > $(ECO_TOP_DIR)/vt_map.log
+	convert $(ECO_TOP_DIR)/vt_map.ppm -colors 16 $@
+
+.PHONY: recovered-pictures
+recovered-pictures: doc/images/$(TOP)_recovered.png doc/images/$(TOP)_vt_map.png
 
 # ----------------------------------------------------------------------------
 # Hold buffers by class

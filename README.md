@@ -86,19 +86,23 @@ supplies, proves that netlist equal to the RTL, runs the early sign-off of
 both levels, and holds the placed levels to the floorplan and scan targets.
 It takes about 20 minutes with 8 threads.
 
-`make signoff` rebuilds both levels from their sources to GDS and runs the
-sign-off command on the tile (beside the top's synthesis and layout) and
-then on the top, followed by the project's own checks: flat timing, scan
-shift, four-state reset, Vt mix, clock measures and the top's IR drop at
-three more alignments of the bump array (`make ir-alignments`). It needs
-the machine to itself, with about 25 GB of free memory, and took 146
-minutes in run 007; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
-`make eco-tile eco-top` makes the Vt-recovered levels from the closed ones
-(`eco/`), `make signoff-tile-vt signoff-top-vt` signs them off, `make
-vt-mix-vt` measures their Vt mix and leakage, and `make handoff` then
-gathers the recovered views for chip integration. `make hold-buffers`
-counts each level's hold buffers by class, and `make test-long` runs the
-4,100-frame servo case.
+`make signoff` is the release flow. It rebuilds both levels from their
+sources to GDS, applies the threshold-voltage recovery to each closed level
+(`eco/`), runs the sign-off command with the release bars (`--release`) on
+the recovered tile and then on the recovered top, whose levels check reads
+the recovered tile's run, and runs the project's own checks on the
+recovered layouts: flat timing, scan shift, four-state reset, clock
+measures, the top's IR drop at three more alignments of the bump array
+(`make ir-alignments`), and the Vt mix and leakage after the recovery and
+before it. It fails if any part fails, needs the machine to itself with
+about 25 GB of free memory, and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`. `make signoff-frozen` signs off the closed levels
+without the recovery (the configurations `signoff/corr_tile.toml` and
+`signoff/corr_top.toml`) and runs the same own checks on them. After
+`make signoff`, `make handoff` gathers the recovered views for chip
+integration and `make recovered-pictures` draws the recovered top and its
+map of threshold voltages. `make hold-buffers` counts each level's hold
+buffers by class, and `make test-long` runs the 4,100-frame servo case.
 
 The tools the project needs are listed below.
 
