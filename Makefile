@@ -462,11 +462,13 @@ KIT_CELL_LEFS := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 leakage_session = LEAK_DESIGN=$(1) LEAK_NETLIST=$(2) LEAK_SPEF=$(3) LEAK_SDC=$(4) LEAK_MACRO_LIBS="$(5)" \
     LEAK_REPORT_DIR=$(6) $(call run_timer,scripts/leakage.tcl,$(6)/leakage.log)
 
-# vt_level DESIGN,NETLIST,SPEF,MACRO_LIBS,DIR
+# vt_level DESIGN,NETLIST,SPEF,MACRO_LIBS,DIR keeps the measure's output in
+# DIR/vt_mix.txt for the records (scripts/vt_records.py)
 vt_level = mkdir -p $(5) && \
     { { $(call leakage_session,$(1),$(2),$(3),constraints/$(1).func.sdc,$(4),$(5)); } > $(5)/session.txt \
         || { cat $(5)/session.txt; false; }; } ; \
-    python3 scripts/vt_mix.py --level $(1) --netlist $(2) --lef $(KIT_CELL_LEFS) --leakage $(5)/leakage.log
+    { python3 scripts/vt_mix.py --level $(1) --netlist $(2) --lef $(KIT_CELL_LEFS) --leakage $(5)/leakage.log \
+        > $(5)/vt_mix.txt; vt_status=$$?; cat $(5)/vt_mix.txt; test $$vt_status -eq 0; }
 
 vt-mix: $(TOP_NETLIST)
 	@rm -rf $(VT_DIR)
@@ -696,7 +698,10 @@ hold-buffers: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.def
 # Each recovered level's views for chip integration, gathered from its
 # layout, its views and its sign-off run: GDS, LEF abstract, Liberty at SS
 # and FF, netlist, parasitics at SS and FF, the constraints of both modes,
-# and the Vt mix and leakage records before and after the recovery.
+# and the Vt mix and leakage records before and after the recovery, with a
+# summary of both levels' Vt mix, leakage by flavour and slacks before and
+# after, and the recovered top's flat timing (scripts/vt_records.py). It
+# reads what make signoff left.
 HANDOFF_DIR := build/handoff
 TOP_VIEW_DIR := $(TOP_DIR)/views
 
@@ -724,6 +729,10 @@ handoff: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS)/$(TOP).lef 
 	mkdir -p $(HANDOFF_DIR)/vt_records
 	cp -r $(VT_DIR) $(HANDOFF_DIR)/vt_records/closed
 	cp -r $(VT_VT_DIR) $(HANDOFF_DIR)/vt_records/recovered
+	python3 scripts/vt_records.py --flat $(FLAT_DIR) --out $(HANDOFF_DIR)/vt_records/summary.txt \
+	    $(foreach level,$(TILE) $(TOP),--level $(level) --closed-timing $(ECO_DIR)/$(level)/ext/timing \
+	        --recovered-timing build/signoff/$(level)_vt/timing \
+	        --closed-vt $(VT_DIR)/$(level) --recovered-vt $(VT_VT_DIR)/$(level))
 	ls -l $(HANDOFF_DIR)/*
 
 # ============================================================================
