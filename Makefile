@@ -578,14 +578,26 @@ clock-report-selftest:
 # make signoff-frozen signs off the closed levels, without the recovery, and
 # runs the same own checks on them.
 OWN_CHECKS      := flat-timing scan-shift reset-x vt-mix clock-report ir-alignments
-RELEASE_FLAGS   := --release $(SIGNOFF_FLAGS)
+RELEASE_FLAGS   := --release
 RELEASE_CHECKS  := flat-timing scan-shift reset-x clock-report ir-alignments
 RELEASE_OWN     := TILE_RUN=build/signoff/$(TILE)_vt TOP_RUN=build/signoff/$(TOP)_vt \
     OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=signoff/$(TOP)_vt.toml \
     IR_DEF=$(ECO_TOP_DIR)/6_final.def IR_NEEDS="$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds"
 CLOSED_RECORDS  := TILE_RUN=$(ECO_TILE_EXT) TOP_RUN=$(ECO_TOP_EXT)
 
-.PHONY: signoff signoff-frozen
+# A release run compares each level's main figures with its rows in
+# runs/signoff.csv and can't write them itself: after a change that moves
+# them, make record-vt renews the recovered levels' rows from runs of the
+# checks that give those figures, and the file is committed.
+RECORD_CHECKS   := bench,size,placement,routing,power,slack,exceptions,constrained
+
+.PHONY: signoff signoff-frozen record-vt
+record-vt: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
+	signoff run signoff/$(TILE)_vt.toml -j $(THREADS) --only $(RECORD_CHECKS) --record \
+	    --out build/signoff/record_$(TILE)_vt
+	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
+	    --out build/signoff/record_$(TOP)_vt
+
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory views || failed=1; \

@@ -45,3 +45,19 @@ corr_top,setup_slack_ns,0.039697
 corr_top,synth_cells,32393
 corr_top,timed_endpoints,43968
 corr_top,wire_length_um,1.069e+06
+corr_top_vt,bench_count_words_per_kcycle,1000
+corr_top_vt,bench_cycles,11549
+corr_top_vt,bench_latency_cycles,9
+corr_top_vt,cell_area_um2,8024.04
+corr_top_vt,core_area_um2,195015
+corr_top_vt,die_area_um2,196935
+corr_top_vt,excepted_endpoints,300
+corr_top_vt,exceptions,8
+corr_top_vt,hold_slack_ns,0.010528
+corr_top_vt,max_delays_ns,0.909
+corr_top_vt,period_ns,0.909
+corr_top_vt,power_mw,360.378
+corr_top_vt,setup_slack_ns,0.009907
+corr_top_vt,synth_cells,32393
+corr_top_vt,timed_endpoints,43968
+corr_top_vt,wire_length_um,1.069e+06

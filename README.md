@@ -94,9 +94,11 @@ the recovered tile's run, and runs the project's own checks on the
 recovered layouts: flat timing, scan shift, four-state reset, clock
 measures, the top's IR drop at three more alignments of the bump array
 (`make ir-alignments`), and the Vt mix and leakage after the recovery and
-before it. It fails if any part fails, needs the machine to itself with
-about 25 GB of free memory, and `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`. `make signoff-frozen` signs off the closed levels
+before it. It fails if any part fails, and needs the machine to itself
+with about 25 GB of free memory. The release bars compare each level's main
+figures with `runs/signoff.csv`, which a release run can't write: after a
+change that moves them, `make record-vt` renews the recovered levels' rows
+and the file is committed. `make signoff-frozen` signs off the closed levels
 without the recovery (the configurations `signoff/corr_tile.toml` and
 `signoff/corr_top.toml`) and runs the same own checks on them. After
 `make signoff`, `make handoff` gathers the recovered views for chip
