@@ -166,6 +166,8 @@ recovered tile's leakage goal now stands at 0.131 mW. The rows of
 
 * The recovered top has no whole sign-off run, and the release run, which
   rebuilds both levels from a clean checkout and applies the ECOs, has not
-  been made.
+  been made. Both are closed by run 009, the release run of
+  commit ``9c28212``: ``SIGNOFF PASS`` at both levels under the release
+  bars, with the same recovered layouts as this run's second pass.
 * Flat timing inside the tiles reads 7 to 11 ps under the tile's own
   sign-off on the same path; the tile's 20 ps margin leaves +9.1 ps flat.

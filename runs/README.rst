@@ -21,4 +21,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 006  both, clean checkout      +35.1 (flat)    0               +6.4 (FF)      0           0           as runs 004 and 005
 007  both, signed off          +39.7 (top)     0               +10.5 (FF)     0           0           107,789 um2 of cells and macros, 55.6% of core
 008  both, Vt recovered        +9.9 (top)      0               +10.5 (FF)     0           0           as run 007: masters swapped only
+009  both, release 1.0         +9.9 (top)      0               +10.5 (FF)     0           0           as run 007: masters swapped only
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================
