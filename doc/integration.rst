@@ -18,30 +18,40 @@ behaviour at the pins is given in the Combahee-CORR Interface Specification.
 The views handed over are those of the recovered design: the closed levels
 after the threshold-voltage recovery, an ECO that only changes cells'
 masters between threshold voltages of one footprint (``eco/``). ``make
-eco-tile eco-top`` makes the recovered levels from the closed ones, ``make
-signoff-tile-vt signoff-top-vt`` signs them off, and ``make handoff`` then
-gathers each level's views into ``build/handoff/LEVEL/``. Nothing in the
-table is committed.
+signoff`` builds the closed levels, makes the recovered ones and signs them
+off with the release bars; ``make handoff`` then gathers each level's views
+into ``build/handoff/LEVEL/``. Nothing in the table is committed. Release
+1.0 is commit ``9c28212``; its views come from run 009 (``runs/``), that
+commit's ``make signoff`` and ``make handoff`` from a clean checkout, for
+both ``corr_tile`` and ``corr_top``.
 
-=====================  =========================  =============================================
-View                   File in                    Source
+=====================  =========================  ==========  ====================================================
+View                   File in                    Corner      Source (run 009, commit ``9c28212``)
                        ``build/handoff/LEVEL/``
-=====================  =========================  =============================================
-GDS                    ``6_final.gds``            the recovered layout, ``build/eco/LEVEL``
-LEF abstract           ``LEVEL.lef``              written from the recovered layout
-Liberty, SS            ``LEVEL_SS.lib``           written from the recovered layout, SS alone
-Liberty, FF            ``LEVEL_FF.lib``           written from the recovered layout, FF alone
-Netlist                ``LEVEL.v``                the recovered level's sign-off run
-Parasitics, SS and FF  ``LEVEL_SS.spef``,         the recovered level's sign-off run
-                       ``LEVEL_FF.spef``
-Constraints by mode    ``LEVEL.func.sdc``,        ``constraints/``
+=====================  =========================  ==========  ====================================================
+GDS                    ``6_final.gds``            none        the recovered layout, ``build/eco/LEVEL``
+LEF abstract           ``LEVEL.lef``              none        written from the recovered layout
+Liberty, SS            ``LEVEL_SS.lib``           SS          written from the recovered layout, SS alone
+Liberty, FF            ``LEVEL_FF.lib``           FF          written from the recovered layout, FF alone
+Netlist                ``LEVEL.v``                none        the recovered level's sign-off run
+Parasitics, SS         ``LEVEL_SS.spef``          SS          the recovered level's sign-off run (its extraction)
+Parasitics, FF         ``LEVEL_FF.spef``          FF          the recovered level's sign-off run (its extraction)
+Constraints by mode    ``LEVEL.func.sdc``,        all         ``constraints/``, modes ``func`` and ``shift``
                        ``LEVEL.shift.sdc``
-=====================  =========================  =============================================
+=====================  =========================  ==========  ====================================================
+
+The Liberty views' timing is at the sign-off corners (SS: 0.63 V, 100 C;
+FF: 0.77 V, 0 C, as the kit's libraries give them); the Vt records' leakage
+is at TT. The parasitics at SS and FF are the same file: the kit has one
+set of RC rules, which serves the slow and the fast corner alike.
 
 The Vt mix and leakage records of both levels, before and after the
-recovery, are gathered into ``build/handoff/vt_records/closed`` and
-``build/handoff/vt_records/recovered``. ``runs/`` names the run and commit
-of each figure.
+recovery, are gathered into ``build/handoff/vt_records/closed`` (``make
+vt-mix`` on the closed levels' extraction runs) and
+``build/handoff/vt_records/recovered`` (``make vt-mix-vt`` on the recovered
+levels' sign-off runs), with leakage at TT; ``vt_records/summary.txt``
+adds the slacks at SS and FF in both modes before and after, and the
+recovered top's flat timing. Run 009 in ``runs/`` gives their figures.
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from the constraints without ``set_driving_cell``, so that its hold arcs
