@@ -693,16 +693,61 @@ recovered-pictures: doc/images/$(TOP)_recovered.png doc/images/$(TOP)_vt_map.png
 # ----------------------------------------------------------------------------
 # Hold buffers by class
 # ----------------------------------------------------------------------------
-PLATFORM_LEF := $(KIT_DIR)/lef
+# Every cell named hold<N> is counted, buffers and delay cells alike, and each
+# level fails over its bound. The target reads closed layouts and builds
+# nothing, so a missing DEF fails.
+HOLD_TOP_DEF  ?= $(TOP_DIR)/6_final.def
+HOLD_TILE_DEF ?= $(TILE_DIR)/6_final.def
+HOLD_TILE_LEF ?= $(TILE_VIEW_DIR)/$(TILE).lef
+HOLD_DIR      ?= $(OWN_DIR)
+HOLD_MAX_TOP  ?= 4500
+# The tile's bound is to be set from a trial run of the flow with delay
+# cells. Until then it is release 1.0's own count.
+HOLD_MAX_TILE ?= 560
 
-.PHONY: hold-buffers
-hold-buffers: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.def
-	@mkdir -p $(OWN_DIR)
-	python3 scripts/hold_buffers.py --def $(TOP_DIR)/6_final.def --out $(OWN_DIR)/hold_buffers_$(TOP).txt \
-	    --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeram7_128x64.lef $(TILE_VIEW_DIR)/$(TILE).lef
-	python3 scripts/hold_buffers.py --def $(TILE_DIR)/6_final.def --out $(OWN_DIR)/hold_buffers_$(TILE).txt \
-	    --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: hold-buffers hold-buffers-selftest
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	failed=0; \
+	python3 scripts/hold_buffers.py --level top --def $(HOLD_TOP_DEF) --max $(HOLD_MAX_TOP) \
+	    --lef $(KIT_LEFS) $(TOP_RAM_LEFS) $(HOLD_TILE_LEF) --out $(HOLD_DIR)/hold_buffers_$(TOP).txt || failed=1; \
+	python3 scripts/hold_buffers.py --level tile --def $(HOLD_TILE_DEF) --max $(HOLD_MAX_TILE) \
+	    --lef $(KIT_LEFS) --out $(HOLD_DIR)/hold_buffers_$(TILE).txt || failed=1; \
+	test $$failed -eq 0
+
+# The count must pass on a small fixture written at test time, and fail over
+# its bound, on a layout without hold cells, and on a DEF that is cut short
+# or not there.
+HOLD_TEST_DIR := build/hold_selftest
+
+# hold_case NAME,LEVEL,MAX counts HOLD_TEST_DIR/NAME.def and sets status
+hold_case = status=0; \
+    python3 scripts/hold_buffers.py --def $(HOLD_TEST_DIR)/$(1).def --level $(2) --max $(3) --lef $(KIT_LEFS) \
+        > $(HOLD_TEST_DIR)/$(1)_$(2)_$(3).log 2>&1 || status=$$?; \
+    echo "$(1).def, $(2) level, bound $(3): exit $$status"
+
+hold-buffers-selftest:
+	rm -rf $(HOLD_TEST_DIR)
+	mkdir -p $(HOLD_TEST_DIR)
+	python3 scripts/hold_fixture.py > $(HOLD_TEST_DIR)/fixture.def
+	sed 's/hold\([0-9]\)/spare\1/g' $(HOLD_TEST_DIR)/fixture.def > $(HOLD_TEST_DIR)/no_hold.def
+	head -n 30 $(HOLD_TEST_DIR)/fixture.def > $(HOLD_TEST_DIR)/truncated.def
+
+	@$(call hold_case,fixture,top,5); test $$status -eq 0
+	grep -q '^sample capture registers  *1  *1  *0  *2 ' $(HOLD_TEST_DIR)/fixture_top_5.log
+	grep -q '^total  *2  *2  *1  *5 ' $(HOLD_TEST_DIR)/fixture_top_5.log
+	@$(call hold_case,fixture,tile,5); test $$status -eq 0
+	grep -q '^west inputs  *1  *1  *0  *2 ' $(HOLD_TEST_DIR)/fixture_tile_5.log
+
+	@$(call hold_case,fixture,top,4); test $$status -ne 0
+	grep -q '^FAIL 5 hold cells in hold_fixture .*over the bound of 4$$' $(HOLD_TEST_DIR)/fixture_top_4.log
+	@$(call hold_case,no_hold,top,5); test $$status -ne 0
+	grep -q '^FAIL hold cells: .* has no cells named hold<N>' $(HOLD_TEST_DIR)/no_hold_top_5.log
+	@$(call hold_case,truncated,top,5); test $$status -ne 0
+	grep -q '^FAIL hold cells: .* ends before END DESIGN' $(HOLD_TEST_DIR)/truncated_top_5.log
+	@$(call hold_case,missing,top,5); test $$status -ne 0
+	grep -q '^FAIL hold cells: cannot read' $(HOLD_TEST_DIR)/missing_top_5.log
+	@echo "the hold cell count failed on every bad input, as it must"
 
 # ============================================================================
 # Hand-off views
@@ -756,7 +801,7 @@ CI_DIR    := build/ci
 CI_TREE   := $(CI_DIR)/tree
 CI_GROUPS := lock,design,bench,mutants,coverage
 CI_STEPS  := model cases function-tile function-top tile-flow equivalence early-tile \
-    top-flow early-top floorplan-tile floorplan-selftest floorplan-top
+    top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -842,5 +887,11 @@ ci-floorplan-selftest:
 
 ci-floorplan-top:
 	$(MAKE) -C $(CI_TREE) check-floorplan-top
+
+# ----------------------------------------------------------------------------
+# Hold cell count
+# ----------------------------------------------------------------------------
+ci-hold-selftest:
+	$(MAKE) -C $(CI_TREE) hold-buffers-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
