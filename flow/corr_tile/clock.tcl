@@ -25,7 +25,7 @@ read_sdc $sdc_file
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold
+repair_hold 0
 detailed_placement
 check_placement
 

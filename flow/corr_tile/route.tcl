@@ -28,7 +28,7 @@ if {$stage eq "5_1_grt"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental

@@ -17,5 +17,6 @@ set dont_use {
 }
 
 source flow/lib/stage.tcl
+source flow/lib/hold_repair.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/scan_stitch.tcl

@@ -9,10 +9,10 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The SRAM clock pins stay on the clock net. This tree builder balances them
-# with the registers (within 15 ps of the register mean at SS), whereas
-# taking them off and hanging each on the leaf net of a nearby flop made
-# those leaves up to 100 ps late and cost 44 ps of setup.
+# The memories' clock pins stay on the clock net while the tree is built,
+# which balances them with the registers. Taking them off and hanging each
+# on the leaf net of a nearby flop made those leaves up to 100 ps late and
+# cost 44 ps of setup.
 #
 # The tiles are balanced by the insertion delay of their timing views
 # (max_clock_tree_path), so a tile's clock pin is reached about 170 ps at SS
@@ -24,6 +24,14 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis {*}[run_hook clock_tree_options] \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Memory clock pins ahead of their launching registers
+# Each memory clock pin then gets a buffer of its own on the net two levels
+# above the leaves of the registers that launch into the memory, so that
+# their 50 ps of hold needs few delay cells. Fed one level above, the
+# buffer with its 25 fF pin load was as slow as the registers' leaf, and
+# the memories stayed 6 ps behind their registers at FF.
+macro_clock_feed BUFx12f_ASAP7_75t_R 2 $build_dir/reports/4_cts_macro_clock.rpt
 
 # Port budgets count from the registers' mean arrival once the tree stands.
 set ::clock_tree_built 1
@@ -37,7 +45,7 @@ set_propagated_clock [all_clocks]
 # views of the tile both move once the layout is routed.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement
 

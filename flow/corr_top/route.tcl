@@ -34,7 +34,7 @@ if {$stage eq "5_1_grt"} {
     repair_design -slew_margin 25 {*}[run_hook repair_design_options]
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 25 {*}[run_hook repair_design_options]
     set_case_analysis 0 [get_ports scan_en]
@@ -72,8 +72,13 @@ if {$stage eq "5_2_route"} {
     # Repair on extracted wires
     # Setup moved by up to 40 ps between global and detailed routing, so the
     # layout is repaired once more on its own extracted wires.
+    # This repair mends setup and hold in one call, so the delay cells are
+    # free to its setup moves as well, which take no cell slower than the
+    # one they replace.
     unset_case_analysis [get_ports scan_en]
+    free_hold_cells
     run_hook repair_routed $setup_margin $hold_margin
+    bar_hold_cells
     set_case_analysis 0 [get_ports scan_en]
 
     drt::check_drc -output_file $build_dir/reports/5_2_route_drc.rpt

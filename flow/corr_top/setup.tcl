@@ -35,6 +35,8 @@ foreach corner $corners {
 }
 
 source flow/lib/stage.tcl
+source flow/lib/hold_repair.tcl
+source flow/lib/macro_clock.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/scan_stitch.tcl
 
