@@ -378,6 +378,17 @@ def main():
         lines.append("")
         lines.append("Hold cells of other masters: %s" % ", ".join(
             "%s %d" % item for item in sorted(other_masters.items())))
+    # Hold repair may also size a buffer that another step placed, such as
+    # a port buffer, into a delay cell. Such cells are no hold<N> cells and
+    # are not in the total, but are listed by the prefix of their names.
+    hold_names = set(holds)
+    resized = collections.Counter(
+        re.sub(r"\d+$", "", name) for name, master in instances.items()
+        if DELAY_MASTER.match(master) and name not in hold_names)
+    lines.append("")
+    lines.append("Delay cells under other names (placed by other steps, sized by hold repair): %d%s" % (
+        sum(resized.values()),
+        (" (" + ", ".join("%s %d" % item for item in resized.most_common()) + ")") if resized else ""))
     lines.append("")
     lines.append("Units of the pins at the chains' ends, by class (the five largest):")
     for label, name in classes:
