@@ -571,8 +571,9 @@ clock-report-selftest:
 # views, sign-off) goes side by side with the top's synthesis and layout.
 # The project's own checks then read the recovered levels' sign-off runs:
 # flat timing, scan shift, reset from an unknown state, clock measures, the
-# IR drop at shifted bump alignments, and the Vt mix and leakage after the
-# recovery and, from the extraction runs of the closed levels, before it.
+# IR drop at shifted bump alignments, the hold-repair cells against each
+# level's bound, and the Vt mix and leakage after the recovery and, from the
+# extraction runs of the closed levels, before it.
 # Every part runs, and the target fails if any part failed.
 #
 # make signoff-frozen signs off the closed levels, without the recovery, and
@@ -580,23 +581,34 @@ clock-report-selftest:
 OWN_CHECKS      := flat-timing scan-shift reset-x vt-mix clock-report ir-alignments
 RELEASE_FLAGS   := --release
 RELEASE_CHECKS  := flat-timing scan-shift reset-x clock-report ir-alignments
+RELEASE_CHECKS  += hold-buffers
 RELEASE_OWN     := TILE_RUN=build/signoff/$(TILE)_vt TOP_RUN=build/signoff/$(TOP)_vt \
     OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=signoff/$(TOP)_vt.toml \
-    IR_DEF=$(ECO_TOP_DIR)/6_final.def IR_NEEDS="$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds"
+    IR_DEF=$(ECO_TOP_DIR)/6_final.def IR_NEEDS="$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds" \
+    HOLD_TOP_DEF=$(ECO_TOP_DIR)/6_final.def HOLD_TILE_DEF=$(ECO_TILE_DIR)/6_final.def \
+    HOLD_TILE_LEF=$(ECO_TILE_VIEWS)/$(TILE).lef
 CLOSED_RECORDS  := TILE_RUN=$(ECO_TILE_EXT) TOP_RUN=$(ECO_TOP_EXT)
 
 # A release run compares each level's main figures with its rows in
 # runs/signoff.csv and can't write them itself: after a change that moves
-# them, make record-vt renews the recovered levels' rows from runs of the
-# checks that give those figures, and the file is committed.
+# them, make record-vt renews the recovered levels' rows, and make
+# record-frozen the closed levels', from runs of the checks that give those
+# figures, and the file is committed.
 RECORD_CHECKS   := bench,size,placement,routing,power,slack,exceptions,constrained
 
-.PHONY: signoff signoff-frozen record-vt
+.PHONY: signoff signoff-frozen record-vt record-frozen
 record-vt: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
 	signoff run signoff/$(TILE)_vt.toml -j $(THREADS) --only $(RECORD_CHECKS) --record \
 	    --out build/signoff/record_$(TILE)_vt
 	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
 	    --out build/signoff/record_$(TOP)_vt
+
+record-frozen: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds \
+        $(TILE_VIEWS)
+	signoff run signoff/$(TILE).toml -j $(THREADS) --only $(RECORD_CHECKS) --record \
+	    --out build/signoff/record_$(TILE)
+	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
+	    --out build/signoff/record_$(TOP)
 
 signoff:
 	@failed=0; \
