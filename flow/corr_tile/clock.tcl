@@ -20,6 +20,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# Scan hops launch from the later clock leaf, to spare hold buffers.
+scan_reorder 8 scan_in scan_out
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -20,3 +20,4 @@ source flow/lib/stage.tcl
 source flow/lib/hold_repair.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/scan_stitch.tcl
+source flow/lib/scan_order.tcl

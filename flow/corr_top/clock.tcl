@@ -38,6 +38,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Scan hops launch from the later clock leaf, to spare hold buffers.
+scan_reorder 20 scan_in scan_out {*u_sync.meta*} 128
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -39,6 +39,7 @@ source flow/lib/hold_repair.tcl
 source flow/lib/macro_clock.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/scan_stitch.tcl
+source flow/lib/scan_order.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree reports
