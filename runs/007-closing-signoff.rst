@@ -218,6 +218,16 @@ delay cells, barred in the flow, would do each bit's 45 ps with one or two
 cells in place of six buffers. Neither change is made: it waits for a power
 and area job, and sign-off passes without it.
 
+.. note::
+
+   Correction: the cost above is stated in the wrong direction. Clocking the
+   memories earlier costs setup on the paths from registers into the
+   memories' input pins, which then capture earlier, and gains hold there.
+   The read paths from the memories' outputs gain setup and lose hold, which
+   their hold slack at FF (at least 181 ps on this layout) can pay for. Run
+   010, "Release 1.0 before hold repair: power and hold cells", gives the
+   figures (section 4).
+
 6. Records made to agree
 ========================
 

@@ -22,4 +22,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 007  both, signed off          +39.7 (top)     0               +10.5 (FF)     0           0           107,789 um2 of cells and macros, 55.6% of core
 008  both, Vt recovered        +9.9 (top)      0               +10.5 (FF)     0           0           as run 007: masters swapped only
 009  both, release 1.0         +9.9 (top)      0               +10.5 (FF)     0           0           as run 007: masters swapped only
+010  both, hold baseline       +9.9 (top)      0               +10.5 (FF)     0           0           as run 009: 9,151 hold cells in the top
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================
