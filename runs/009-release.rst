@@ -134,6 +134,12 @@ macro's own cells, 16 tiles and the top, leak 458.4 uW at TT closed and
 the tile's leakage went from 0.176 to 0.130 mW and the top's, tiles and
 SRAMs included, from 2.79 to 2.38 mW.
 
+.. note::
+
+   Correction: the top's leakage figure holds the top's own cells and the
+   17 SRAMs (2.19 mW of it from the SRAMs' Liberty), not the tiles' cells,
+   which the power check counts in each tile's own run (run 010, section 2).
+
 Worst slack in ps, closed and recovered, by the sign-off command's timing:
 
 =============  =====  ======  ====================  ====================

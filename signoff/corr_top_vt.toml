@@ -26,7 +26,8 @@ reason = "a Vt recovery swaps masters of one footprint on the routed top"
 # ----------------------------------------------------------------------------
 # Goal of the recovery
 # ----------------------------------------------------------------------------
-# Leakage at the sign-off power corner (SS), tiles and SRAMs included:
+# Leakage at the sign-off power corner (SS) of the top's own cells and the
+# SRAMs, the tiles' cells not included (each tile counts its own):
 # 2.79 mW before the recovery and 2.38 mW after it (runs/, Vt recovery);
 # the bound holds it there.
 [[goal]]
