@@ -713,9 +713,9 @@ HOLD_TILE_DEF ?= $(TILE_DIR)/6_final.def
 HOLD_TILE_LEF ?= $(TILE_VIEW_DIR)/$(TILE).lef
 HOLD_DIR      ?= $(OWN_DIR)
 HOLD_MAX_TOP  ?= 4500
-# The tile's bound is to be set from a trial run of the flow with delay
-# cells. Until then it is release 1.0's own count.
-HOLD_MAX_TILE ?= 560
+# The tile's bound comes from a trial of the flow with the delay cells and
+# the reordered chains, which left 291 (run 011).
+HOLD_MAX_TILE ?= 300
 
 .PHONY: hold-buffers hold-buffers-selftest
 hold-buffers:

@@ -86,6 +86,90 @@ foreach macro [lsort [dict keys $macro_arrivals]] {
 }
 
 # ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+# Each memory's clock pins against the registers that launch into it, the
+# pins' slew, and the worst slack on both sides: into its input pins and
+# from its outputs, setup at SS and hold at the other corners.
+proc memory_cells {} {
+    set cells {}
+    foreach cell [get_cells -hierarchical *] {
+        if {[string match fake* [get_property $cell ref_name]]} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+
+proc worst_of {values} {
+    set values [lsearch -all -inline -not -exact $values INF]
+    if {![llength $values]} {
+        return ""
+    }
+    tcl::mathfunc::min {*}$values
+}
+
+proc pin_slack {pins side} {
+    worst_of [lmap pin $pins { get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}] }]
+}
+
+set memories [memory_cells]
+if {$design eq "corr_top"} {
+    result [expr {[llength $memories] > 0}] "memories" "[llength $memories] memory macros"
+    set side [expr {$corner eq "SS" ? "max" : "min"}]
+    set kind [expr {$corner eq "SS" ? "setup" : "hold"}]
+    foreach cell $memories {
+        set name [get_full_name $cell]
+        set clock_pins {}
+        set input_pins {}
+        set output_pins {}
+        foreach pin [get_pins -of_objects $cell] {
+            set pin_name [get_property $pin lib_pin_name]
+            set direction [get_property $pin direction]
+            if {[string match *clk $pin_name]} {
+                lappend clock_pins $pin
+            } elseif {$direction eq "input"} {
+                lappend input_pins $pin
+            } elseif {$direction eq "output"} {
+                lappend output_pins $pin
+            }
+        }
+        set pin_arrivals [lmap pin $clock_pins { clock_arrival $pin }]
+        set launch_arrivals {}
+        foreach start [get_fanin -to $input_pins -startpoints_only -flat] {
+            if {[get_property $start is_port]} continue
+            set register [get_full_name [get_cells -of_objects $start]]
+            if {[dict exists $arrivals $register]} {
+                lappend launch_arrivals [dict get $arrivals $register]
+            }
+        }
+        set slews [lmap pin $clock_pins { get_property $pin slew_max }]
+        if {![llength $launch_arrivals] || "" in $pin_arrivals} {
+            result 0 "memory $name" "no clock arrival at its pins or its launching registers"
+            continue
+        }
+        lassign [summary $pin_arrivals] pin_count pin_mean
+        lassign [summary $launch_arrivals] launch_count launch_mean
+        set into [pin_slack $input_pins $side]
+        set from [pin_slack $output_pins $side]
+        info_line "memory $corner" [format "%s: clock pins %.1f ps, %d launching registers %.1f, ahead by %.1f; slew %.1f ps; worst %s into %s, from %s" \
+            $name $pin_mean $launch_count $launch_mean [expr {$launch_mean - $pin_mean}] \
+            [tcl::mathfunc::max {*}$slews] $kind \
+            [expr {$into eq "" ? "none" : [format "%.1f ps" $into]}] \
+            [expr {$from eq "" ? "none" : [format "%.1f ps" $from]}]]
+    }
+
+    # Inputs of the hardened tiles, where hold repair's delay cells cost
+    # setup too
+    set tile_inputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == corr_tile"] \
+        -filter "direction == input"]
+    set tile_inputs [lsearch -all -inline -not -regexp [lmap pin $tile_inputs { get_full_name $pin }] {/(clk|scan_.*)$}]
+    set worst [pin_slack [get_pins $tile_inputs] $side]
+    info_line "tile inputs $corner" [expr {$worst eq "" ? "no timed tile input" \
+        : [format "worst %s slack %.1f ps over %d pins" $kind $worst [llength $tile_inputs]]}]
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 # Registers whose D an input port reaches through logic, and registers whose
