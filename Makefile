@@ -592,21 +592,20 @@ CLOSED_RECORDS  := TILE_RUN=$(ECO_TILE_EXT) TOP_RUN=$(ECO_TOP_EXT)
 # A release run compares each level's main figures with its rows in
 # runs/signoff.csv and can't write them itself: after a change that moves
 # them, make record-vt renews the recovered levels' rows, and make
-# record-frozen the closed levels', from runs of the checks that give those
-# figures, and the file is committed.
+# record-frozen the closed levels', and the file is committed. The tile's
+# rows come from its whole run, which the top's power check then reads for
+# the tiles' own power, and the top's from runs of the checks that give its
+# figures.
 RECORD_CHECKS   := bench,size,placement,routing,power,slack,exceptions,constrained
 
 .PHONY: signoff signoff-frozen record-vt record-frozen
-record-vt: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
-	signoff run signoff/$(TILE)_vt.toml -j $(THREADS) --only $(RECORD_CHECKS) --record \
-	    --out build/signoff/record_$(TILE)_vt
+record-vt: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--record signoff-tile-vt
 	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
 	    --out build/signoff/record_$(TOP)_vt
 
-record-frozen: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds \
-        $(TILE_VIEWS)
-	signoff run signoff/$(TILE).toml -j $(THREADS) --only $(RECORD_CHECKS) --record \
-	    --out build/signoff/record_$(TILE)
+record-frozen: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
+	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--record signoff-tile
 	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
 	    --out build/signoff/record_$(TOP)
 
