@@ -23,4 +23,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 008  both, Vt recovered        +9.9 (top)      0               +10.5 (FF)     0           0           as run 007: masters swapped only
 009  both, release 1.0         +9.9 (top)      0               +10.5 (FF)     0           0           as run 007: masters swapped only
 010  both, hold baseline       +9.9 (top)      0               +10.5 (FF)     0           0           as run 009: 9,151 hold cells in the top
+011  both, hold trial          +9.8 (top)      0               +13.1 (FF)     0           0           2,256 hold cells in the top, 291 in the tile
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================
