@@ -228,7 +228,11 @@ servo state  1      ``fakeram7_128x64``      ``ram_1p_128x64``    {e_off, e_lvl,
 Both Liberty views give a clock-to-data of 218 ps and a setup and hold of
 50 ps on every input, and take a 10% derate, so figures that rest on them are
 estimates. The hold requirement of about 63 ps at FF with uncertainty exceeds
-a flop's clock-to-output, so every SRAM input needs delay cells.
+a flop's clock-to-output. Each SRAM clock pin is therefore driven by a clock
+buffer of its own, fed two levels above the leaves of the registers that
+launch into that SRAM, so the SRAMs are clocked 14 to 34 ps (FF) and 31 to
+64 ps (SS) ahead of those registers. Their inputs then need few hold delay
+cells, while the read paths keep over 150 ps of hold at FF (run 011).
 
 6 Clocks, resets and modes
 ==========================
@@ -329,8 +333,11 @@ Chains hold at most 500 flops and stay within their partition. The tile has
 8 chains and the top 20, and every tile chain has its own ``scan_in`` and
 ``scan_out`` at the top. Scan flops (SDFH, with an inverted output only, so
 chains invert) replace plain flops after the floorplan and are stitched by
-location after global placement. No chain ends on a synchronizer's first
-stage.
+location after global placement. Once the clock tree is built, each chain is
+reordered so that its clock leaves run from the latest arrival at FF to the
+earliest, leaves within 10 ps keeping the placement order, and every hop
+between leaves launches from the later leaf. The first and last flop of a
+chain stay beside its ports. No chain ends on a synchronizer's first stage.
 
 9 Sizing
 ========
