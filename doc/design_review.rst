@@ -21,30 +21,30 @@ The first review's findings are listed below.
 =====  ========  ====================================================  ============================================  ==========================================  ===========
 ID     Severity  Failing case                                          Fix                                           Covered by                                  State
 =====  ========  ====================================================  ============================================  ==========================================  ===========
-DR-1   medium    Flushing only the first rotation after reset gave     Tile *t* discards the rotations before the    bench runs ``workload`` and                 see 3
+DR-1   medium    Flushing only the first rotation after reset gave     Tile *t* discards the rotations before the    bench runs ``workload`` and                 see 4
                  tile 0 a window 0 of 2,560 cycles and tile 15 one     one that starts at pair 128 *t*, so every     ``reset_traffic``: every word of window 0
                  of 4,480.                                             window 0 has the same length.                 of all 16 tiles against the model
-DR-2   high      Unreset servo words could drive a code to 1023 at     Frame 0 after reset is an initialization      bench runs ``servo`` and ``servo_codes``    see 3
+DR-2   high      Unreset servo words could drive a code to 1023 at     Frame 0 after reset is an initialization      bench runs ``servo`` and ``servo_codes``    see 4
                  the first update, and X reached the ``thr_`` port.    pass that writes every word and drives the    (the 128 reset updates); gate-level runs
                                                                        port with the reset codes.                    from random starts; four-state reset run
-DR-3   high      An unbounded reply queue let 300 reads overrun the    The reply queue holds 16 replies, and a       bench run ``config`` (more than 16 reads    see 3
+DR-3   high      An unbounded reply queue let 300 reads overrun the    The reply queue holds 16 replies, and a       bench run ``config`` (more than 16 reads    see 4
                  next window's count stream.                           reply queued while it is full is dropped and  in one window)
                                                                        counted.
-DR-4   high      Saturating raw counts drove a quantizer on target     Signed error sums with the step *D*\ (*f*).   model unit test of *D*\ (*f*); long-window  see 3
+DR-4   high      Saturating raw counts drove a quantizer on target     Signed error sums with the step *D*\ (*f*).   model unit test of *D*\ (*f*); long-window  see 4
                  to opposite code extremes over a long window.         The second review (R2-2) showed that          run of the servo over 4,096 frames
                                                                        saturation could still flip a sign, so
                                                                        accumulation now stops after frame 4,095
                                                                        and never saturates.
-DR-5   medium    Counter pair *q* is read at frame cycle 2 *q*, so a   Quantizer *q*'s window is offset by 2 *q*     bench run ``servo_codes`` (single +1        see 3
+DR-5   medium    Counter pair *q* is read at frame cycle 2 *q*, so a   Quantizer *q*'s window is offset by 2 *q*     bench run ``servo_codes`` (single +1        see 4
                  model written from "the window's last counts"         pairs from the frame boundaries, stated in    samples placed beside a close for several
                  disagreed for every *q* > 0.                          the Interface Specification, section 4.1.     quantizers)
-DR-6   medium    At an interval of 256 the stream takes 4,096          The stagger and minimum window follow from    sizing record (interval stays 128); bench   see 3
+DR-6   medium    At an interval of 256 the stream takes 4,096          The stagger and minimum window follow from    sizing record (interval stays 128); bench   see 4
                  cycles and two streams would overlap.                 the interval; the interval stays 128.         run ``workload`` with 9-frame windows
-DR-7   low       No column assignment kept the channels at 400 bits.   Slot table with at most 320 sample bits per   top floorplan script and the placed         see 3
+DR-7   low       No column assignment kept the channels at 400 bits.   Slot table with at most 320 sample bits per   top floorplan script and the placed         see 4
                                                                        array column (Specification, section 7.2).    design's channel check
-DR-8   medium    The top's units count about 27,000 cells against an   Unit-by-unit estimate; the first synthesis    first synthesis count by unit; FF hold      see 3
+DR-8   medium    The top's units count about 27,000 cells against an   Unit-by-unit estimate; the first synthesis    first synthesis count by unit; FF hold      see 4
                  estimate of 20,000.                                   gives the real count.                         slack at the SRAM pins
-DR-9   medium    IR drop budgeted at TT fails the top's 2.0% share     Power and IR drop are taken at SS with the    sign-off ``ir`` check at both levels        see 3
+DR-9   medium    IR drop budgeted at TT fails the top's 2.0% share     Power and IR drop are taken at SS with the    sign-off ``ir`` check at both levels        see 4
                  at SS.                                                workload's activity.
 =====  ========  ====================================================  ============================================  ==========================================  ===========
 
@@ -57,25 +57,53 @@ plan, and each is now settled as listed below.
 =====  ========  ====================================================  ============================================  ==========================================  ===========
 ID     Severity  Failing case                                          Fix                                           Covered by                                  State
 =====  ========  ====================================================  ============================================  ==========================================  ===========
-R2-1   high      A CODE write waits up to 256 cycles for its slot,     An access queue of 8 entries matched by       bench run ``servo_codes`` (nine             see 3
+R2-1   high      A CODE write waits up to 256 cycles for its slot,     An access queue of 8 entries matched by       bench run ``servo_codes`` (nine             see 4
                  and back-to-back writes to several quantizers had     quantizer index, with merges, and a ninth     quantizers in quick succession, merges)
                  nowhere to wait.                                      quantizer dropped and counted.
-R2-2   high      A saturated error could change sign over a long       Accumulation stops after frame 4,095 of a     model unit test; long-window run of the     see 3
+R2-2   high      A saturated error could change sign over a long       Accumulation stops after frame 4,095 of a     model unit test; long-window run of the     see 4
                  window and move both codes the wrong way.             window, so the errors never saturate, and     servo over 4,096 frames
                                                                        the header flags the limit.
-R2-3   medium    Register writes taken at the close reached some of    Values taken at a close apply to the window   bench run ``servo`` (SERVO_LEVEL and        see 3
+R2-3   medium    Register writes taken at the close reached some of    Values taken at a close apply to the window   bench run ``servo`` (SERVO_LEVEL and        see 4
                  the old window's closing slots.                       that starts there; all 128 closing slots      SERVO_CTRL written just before a close)
                                                                        use the old values.
-R2-4   medium    It was open whether a disabled servo's errors         Both errors restart in every closing slot,    bench run ``servo`` (windows with the       see 3
+R2-4   medium    It was open whether a disabled servo's errors         Both errors restart in every closing slot,    bench run ``servo`` (windows with the       see 4
                  restart at each close.                                enabled or not.                               servo disabled, then enabled)
-R2-5   medium    A CODE write and the closing update in one slot had   The written codes are stored and driven       bench run ``servo_codes`` (writes served    see 3
+R2-5   medium    A CODE write and the closing update in one slot had   The written codes are stored and driven       bench run ``servo_codes`` (writes served    see 4
                  three possible outcomes.                              once, and the errors still restart.           by a closing and an initialization slot)
-R2-6   medium    A window of exactly 2\ :sup:`21` frames can wrap a    The safe length is 2\ :sup:`21` - 1 frames,   not coverable by simulation (2\ :sup:`29`   see 3
+R2-6   medium    A window of exactly 2\ :sup:`21` frames can wrap a    The safe length is 2\ :sup:`21` - 1 frames,   not coverable by simulation (2\ :sup:`29`   see 4
                  real sum to -2\ :sup:`31` without a flag.             and the header flags every window of          cycles); the flag's compare is listed
-                                                                       2\ :sup:`21` frames or more.                  as unchecked in section 3
+                                                                       2\ :sup:`21` frames or more.                  as unchecked in section 4
 =====  ========  ====================================================  ============================================  ==========================================  ===========
 
-3 State of the coverage
+3 Findings on the hold-repair plan
+==================================
+
+The plan for release 1.1, which removes the causes of most hold-repair
+cells (Combahee-CORR Architecture Plan, section 16), was reviewed before the
+work. Its five findings are listed below.
+
+=====  ========  ====================================================  ============================================  ==========================================  ===========
+ID     Severity  Failing case                                          Fix                                           Covered by                                  State
+=====  ========  ====================================================  ============================================  ==========================================  ===========
+DR-10  high      The tree builder ignores ``set_clock_latency`` on     Each memory clock pin gets a clock buffer of  the clock report of the memories' pins      see 4
+                 pins, so an offset built with delay on leaf nets      its own, fed above its launching registers'   against their launching registers at SS
+                 clocks the launching registers later instead of the   leaf; no register is re-clocked.              and FF; worst paths into and out of the
+                 memories earlier.                                                                                   memories
+DR-11  high      An insertion delay on the SRAM views puts SRAMs and   The tiles stay balanced as in release 1.0;    the clock measures and flat timing of the   see 4
+                 tiles on one tree, which costs the tiles' paths       the offset is stated at FF with its SS        recovered top
+                 about 85 ps and raises the port skew.                 value, and clock-pin slew, port skew and
+                                                                       flat timing are checked.
+DR-12  medium    The closing run put the offset's setup cost on the    Both sides are stated: the paths into the     the worst paths on both sides of the        see 4
+                 read paths.                                           memories lose setup, the read paths gain it   memories
+                                                                       and lose hold.
+DR-13  medium    The tile's hold cells come from its 15 ps hold        Hold delay cells in the tile's repair too,    the hold-repair cells by class at both      see 4
+                 margin on scan hops and the 0 ps minimum delay of     the tile's bound set from a trial, and the    levels; setup at SS into the tiles
+                 its west inputs, which a reorder does not touch.      heads' setup into the tiles checked again.
+DR-14  medium    Reordering by leaf alone leaves half of the hops      Each chain's leaves run from the latest       the scan-hop class of the hold-repair       see 4
+                 between leaves launching from the earlier leaf.       arrival at FF to the earliest.                count; the scan shift simulation
+=====  ========  ====================================================  ============================================  ==========================================  ===========
+
+4 State of the coverage
 =======================
 
 The states below are those of commit ``0e4afc2`` and later, with the bench
@@ -108,4 +136,18 @@ R2-4   passes      ``servo``
 R2-5   passes      ``servo_codes``
 R2-6   unchecked   no simulation reaches 2\ :sup:`21` frames; only the
                    model's unit test checks the flag
+DR-10  passes      the memories are clocked 14 to 34 ps (FF) and 31 to 64 ps
+                   (SS) ahead of their launching registers, with 372 hold
+                   cells on their inputs against 3,836 (run 011, section 2)
+DR-11  passes      clock-pin slew 31 to 33 ps at SS, port skew 40.0 of
+                   45.5 ps, flat timing +8.9 ps setup and +7.0 ps hold (run
+                   011, sections 2 and 4)
+DR-12  passes      into the memories: setup +409.9 ps (SS), hold +19.4 ps
+                   (FF); from them: setup +50.8 ps, hold +152.6 ps (run 011,
+                   section 2)
+DR-13  passes      the tile has 291 hold cells (bound 300), and the heads'
+                   paths into the tiles keep +43.0 ps of setup at SS (run
+                   011, sections 3 and 4)
+DR-14  passes      247 scan-hop cells at the top against 1,540, and every
+                   chain flushed (run 011, section 3)
 =====  ==========  ============================================================
