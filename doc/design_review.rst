@@ -108,7 +108,9 @@ DR-14  medium    Reordering by leaf alone leaves half of the hops      Each chai
 
 The states below are those of commit ``0e4afc2`` and later, with the bench
 and the model tests run by ``make ci`` and the long case by ``make
-test-long``.
+test-long``. Those of DR-10 to DR-14 are the figures of run 011, whose
+layouts release 1.1 (commit ``526b2e0``, run 012) built again byte for
+byte.
 
 =====  ==========  ============================================================
 ID     State       Evidence

@@ -21,12 +21,14 @@ masters between threshold voltages of one footprint (``eco/``). ``make
 signoff`` builds the closed levels, makes the recovered ones and signs them
 off with the release bars; ``make handoff`` then gathers each level's views
 into ``build/handoff/LEVEL/``. Nothing in the table is committed. Release
-1.0 is commit ``9c28212``; its views come from run 009 (``runs/``), that
+1.1 is commit ``526b2e0``; its views come from run 012 (``runs/``), that
 commit's ``make signoff`` and ``make handoff`` from a clean checkout, for
-both ``corr_tile`` and ``corr_top``.
+both ``corr_tile`` and ``corr_top``. Release 1.0 (commit ``9c28212``, run
+009) has the same pins, outline and constraints; release 1.1 differs in
+its clock tree, hold-repair cells and scan chain order inside the macro.
 
 =====================  =========================  ==========  ====================================================
-View                   File in                    Corner      Source (run 009, commit ``9c28212``)
+View                   File in                    Corner      Source (run 012, commit ``526b2e0``)
                        ``build/handoff/LEVEL/``
 =====================  =========================  ==========  ====================================================
 GDS                    ``6_final.gds``            none        the recovered layout, ``build/eco/LEVEL``
@@ -51,7 +53,7 @@ vt-mix`` on the closed levels' extraction runs) and
 ``build/handoff/vt_records/recovered`` (``make vt-mix-vt`` on the recovered
 levels' sign-off runs), with leakage at TT; ``vt_records/summary.txt``
 adds the slacks at SS and FF in both modes before and after, and the
-recovered top's flat timing. Run 009 in ``runs/`` gives their figures.
+recovered top's flat timing. Run 012 in ``runs/`` gives their figures.
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from the constraints without ``set_driving_cell``, so that its hold arcs
@@ -100,8 +102,10 @@ shift a reset must follow before functional use.
 The macro has 148 scan chains, each at most 500 flops long, between
 ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 127 lie in the tiles (chain
 8 *t* + *j* is chain *j* of logical tile *t*) and chains 128 to 147 in the
-top. Every chain inverts, because the scan flops have only an inverted
-output.
+top. Every stage inverts, because the scan flops have only an inverted
+output. The order of the flops along a chain follows the clock tree
+(Combahee-CORR Specification, section 8), so it can differ from one
+release to the next; the chains' ports and lengths stay the same.
 
 5 Power
 =======

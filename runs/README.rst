@@ -24,4 +24,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 009  both, release 1.0         +9.9 (top)      0               +10.5 (FF)     0           0           as run 007: masters swapped only
 010  both, hold baseline       +9.9 (top)      0               +10.5 (FF)     0           0           as run 009: 9,151 hold cells in the top
 011  both, hold trial          +9.8 (top)      0               +13.1 (FF)     0           0           2,256 hold cells in the top, 291 in the tile
+012  both, release 1.1         +9.8 (top)      0               +13.1 (FF)     0           0           7,429 um2 of top cells (1.0: 8,024), 53,175 placed
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================
