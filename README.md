@@ -97,8 +97,8 @@ Open (none of them a failed check):
   figure counts its own cells and the SRAMs, not the tiles; with the
   sixteen tiles added, the macro's leakage is 4.452 mW against 4.456 mW.
 * The sign-off DRC deck runs on a sample of each die's windows, not on all
-  of them (in run 012, 402 of the top's 2,009 and 36 of the tile's 72); the kit has no antenna rules, so antennas are
-  not checked.
+  of them (in run 012, 402 of the top's 2,009 and 36 of the tile's 72);
+  the kit has no antenna rules, so antennas are not checked.
 * The SRAM views are typical only, so the slacks at the SRAM pins and the
   SRAMs' 3 mW are estimates; the top's sign-off times the tiles through
   their views, and only the project's own check times the top flat.
@@ -109,8 +109,8 @@ Open (none of them a failed check):
   1.77%.
 * The port register `u_east.cnt_data[24]` is clocked 39.9 ps after the
   registers' mean at SS, 5.5 ps inside the sign-off limit of 45.5 ps.
-* The memories are clocked about 25 ps ahead of their registers at FF, half
-  of the 45 ps that the plan named, since each is fed two levels above its
+* The memories are clocked about 25 ps ahead of their registers at FF,
+  about half of the 45 ps that the plan named, since each is fed two levels above its
   registers' leaf rather than one (`runs/011-hold-trial.rst`).
 * The closed top of release 1.1 was not signed off as a whole, only through
   the runs of its figure-giving checks.
