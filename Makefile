@@ -9,6 +9,34 @@ TOP_SIGNOFF_JOBS ?= 3
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# GRADE selects the clock of mode func, the sign-off configurations and the
+# build folder: 1100 (1.1 GHz, the mission's grade) or 1200 (1.2 GHz). Both
+# grades share the RTL, the bench and every script; the constraints read the
+# mission period from CLK_PERIOD_PS.
+GRADE ?= 1100
+ifeq ($(GRADE),1100)
+BUILD_ROOT    := build
+GRADE_SUFFIX  :=
+CLK_PERIOD_PS := 909
+CLK_PERIOD_NS := 0.909
+else ifeq ($(GRADE),1200)
+BUILD_ROOT    := build/grade_1200
+GRADE_SUFFIX  := _1200
+CLK_PERIOD_PS := 833
+CLK_PERIOD_NS := 0.833
+else
+$(error GRADE is 1100 or 1200, not $(GRADE))
+endif
+export GRADE BUILD_ROOT CLK_PERIOD_PS
+
+TILE_CONFIG    := signoff/corr_tile$(GRADE_SUFFIX).toml
+TILE_VT_CONFIG := signoff/corr_tile$(GRADE_SUFFIX)_vt.toml
+TOP_CONFIG     := signoff/corr_top$(GRADE_SUFFIX).toml
+TOP_VT_CONFIG  := signoff/corr_top$(GRADE_SUFFIX)_vt.toml
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -45,7 +73,7 @@ endif
 # corr_tile
 # ----------------------------------------------------------------------------
 TILE      := corr_tile
-TILE_DIR  := build/$(TILE)
+TILE_DIR  := $(BUILD_ROOT)/$(TILE)
 TILE_RTL  := $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC  := constraints/$(TILE).func.sdc
 # Pictures and checks only read a stage, so they are no input of one.
@@ -160,10 +188,10 @@ doc/images/$(TILE)_routed.png: $(TILE_DIR)/6_final.def flow/lib/picture.tcl
 pictures: doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png
 
 signoff-early: $(TILE_DIR)/3_place.def
-	signoff run signoff/$(TILE).toml -j $(THREADS) --early $< --out build/signoff_early_tile
+	signoff run $(TILE_CONFIG) -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff_early_tile
 
 signoff-tile: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
-	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)
+	signoff run $(TILE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/$(TILE)
 
 include flow/corr_top.mk
 include eco/eco.mk
@@ -255,7 +283,7 @@ check-floorplan-selftest:
 # The servo's limit needs a window of more than 4,095 frames, about a million
 # cycles, which is too long for the sign-off bench. The case runs here on its
 # own and passes only when the bench's last line is BENCH PASS.
-LONG_DIR    := build/test_long
+LONG_DIR    := $(BUILD_ROOT)/test_long
 BENCH_FILES := $(sort $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv)) $(wildcard models/*.v) \
     $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/corr_tb.sv
 
@@ -263,7 +291,7 @@ test-long:
 	rm -rf $(LONG_DIR)
 	mkdir -p $(LONG_DIR)
 	printf '%s\n' $(BENCH_FILES) > $(LONG_DIR)/files.f
-	$(call run_sim,$(LONG_DIR)/files.f,corr_tb,1,+case=servo_limit +period_ns=0.909,$(LONG_DIR)/work) \
+	$(call run_sim,$(LONG_DIR)/files.f,corr_tb,1,+case=servo_limit +period_ns=$(CLK_PERIOD_NS),$(LONG_DIR)/work) \
 	    > $(LONG_DIR)/servo_limit.log 2>&1; \
 	    grep -a -E '^(MISMATCH|case |BENCH )' $(LONG_DIR)/servo_limit.log; \
 	    test "$$(tail -n 1 $(LONG_DIR)/servo_limit.log)" = "BENCH PASS"
@@ -277,8 +305,8 @@ test-long:
 # measures. They read the finished levels and write under build/own only.
 # Each has a -selftest target, which passes only when the check fails on a
 # bad input.
-OWN_DIR      := build/own
-TILE_RUN     ?= build/signoff/$(TILE)
+OWN_DIR      := $(BUILD_ROOT)/own
+TILE_RUN     ?= $(BUILD_ROOT)/signoff/$(TILE)
 TILE_NETLIST := $(TILE_RUN)/layout/final.v
 tile_spef     = $(TILE_RUN)/parasitics/$(1).spef
 
@@ -336,15 +364,15 @@ flat-timing: $(TOP_NETLIST)
 	echo "flat timing: $$failed of 4 sessions failed"; \
 	test $$failed -eq 0
 
-# A period cut to 800 ps must fail setup at SS, and a missing tile SPEF the
-# inputs.
+# A period cut by 109 ps (800 ps in the 1.1 GHz grade) must fail setup at
+# SS, and a missing tile SPEF the inputs.
+FLAT_TIGHT_PS := $(shell expr $(CLK_PERIOD_PS) - 109)
+
 flat-timing-selftest: $(TOP_NETLIST)
 	rm -rf $(FLAT_SELFTEST)
 	mkdir -p $(FLAT_SELFTEST)/tight $(FLAT_SELFTEST)/missing
-	sed 's/-period 909 /-period 800 /' constraints/$(TOP).func.sdc > $(FLAT_SELFTEST)/$(TOP).func.sdc
-	grep -q -- '-period 800 ' $(FLAT_SELFTEST)/$(TOP).func.sdc
-	if $(call flat_session,SS,$(FLAT_SELFTEST)/$(TOP).func.sdc,$(call tile_spef,SS),$(FLAT_SELFTEST)/tight); then \
-	    echo "a period of 800 ps passed"; false; fi
+	if CLK_PERIOD_PS=$(FLAT_TIGHT_PS) $(call flat_session,SS,constraints/$(TOP).func.sdc,$(call tile_spef,SS),$(FLAT_SELFTEST)/tight); then \
+	    echo "a period of $(FLAT_TIGHT_PS) ps passed"; false; fi
 	grep -q '^FAIL  setup func SS' $(FLAT_SELFTEST)/tight/flat.log
 	if $(call flat_session,SS,constraints/$(TOP).func.sdc,$(FLAT_SELFTEST)/missing.spef,$(FLAT_SELFTEST)/missing); then \
 	    echo "a missing tile SPEF passed"; false; fi
@@ -582,8 +610,8 @@ OWN_CHECKS      := flat-timing scan-shift reset-x vt-mix clock-report ir-alignme
 RELEASE_FLAGS   := --release
 RELEASE_CHECKS  := flat-timing scan-shift reset-x clock-report ir-alignments
 RELEASE_CHECKS  += hold-buffers
-RELEASE_OWN     := TILE_RUN=build/signoff/$(TILE)_vt TOP_RUN=build/signoff/$(TOP)_vt \
-    OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=signoff/$(TOP)_vt.toml \
+RELEASE_OWN     := TILE_RUN=$(BUILD_ROOT)/signoff/$(TILE)_vt TOP_RUN=$(BUILD_ROOT)/signoff/$(TOP)_vt \
+    OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=$(TOP_VT_CONFIG) \
     IR_DEF=$(ECO_TOP_DIR)/6_final.def IR_NEEDS="$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds" \
     HOLD_TOP_DEF=$(ECO_TOP_DIR)/6_final.def HOLD_TILE_DEF=$(ECO_TILE_DIR)/6_final.def \
     HOLD_TILE_LEF=$(ECO_TILE_VIEWS)/$(TILE).lef
@@ -601,13 +629,13 @@ RECORD_CHECKS   := bench,size,placement,routing,power,slack,exceptions,constrain
 .PHONY: signoff signoff-frozen record-vt record-frozen
 record-vt: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
 	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--record signoff-tile-vt
-	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
-	    --out build/signoff/record_$(TOP)_vt
+	signoff run $(TOP_VT_CONFIG) -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
+	    --out $(BUILD_ROOT)/signoff/record_$(TOP)_vt
 
 record-frozen: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
 	$(MAKE) --no-print-directory SIGNOFF_FLAGS=--record signoff-tile
-	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
-	    --out build/signoff/record_$(TOP)
+	signoff run $(TOP_CONFIG) -j $(TOP_SIGNOFF_JOBS) --only $(RECORD_CHECKS) --record \
+	    --out $(BUILD_ROOT)/signoff/record_$(TOP)
 
 signoff:
 	@failed=0; \
@@ -627,7 +655,7 @@ signoff-frozen:
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile top-finish || failed=1; \
 	$(MAKE) --no-print-directory top-signoff || failed=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory TOP_RUN=build/signoff/$(TOP) $$check || failed=1; \
+	    $(MAKE) --no-print-directory TOP_RUN=$(BUILD_ROOT)/signoff/$(TOP) $$check || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -641,12 +669,12 @@ signoff-frozen:
 # command's own ir check runs on it. The unshifted array must give the
 # configuration's own points. The closed top is read by default; make
 # signoff reads the recovered one, whose wires and straps are the same.
-IR_DIR        := build/ir
+IR_DIR        := $(BUILD_ROOT)/ir
 IR_PITCH      := 50
 IR_ALIGNMENTS := x:25:0 y:0:25 xy:25:25
 
 IR_DEF        ?= $(TOP_DIR)/6_final.def
-IR_CONFIG     ?= signoff/$(TOP).toml
+IR_CONFIG     ?= $(TOP_CONFIG)
 IR_NEEDS      ?= $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
 .PHONY: ir-alignments
 ir-alignments: $(IR_NEEDS)
@@ -661,7 +689,7 @@ ir-alignments: $(IR_NEEDS)
 	done
 	@for entry in $(IR_ALIGNMENTS); do \
 	    name=$${entry%%:*}; \
-	    { signoff run $(IR_DIR)/$(TOP)_ir_$$name.toml --only ir -v --out build/signoff/ir_$$name \
+	    { signoff run $(IR_DIR)/$(TOP)_ir_$$name.toml --only ir -v --out $(BUILD_ROOT)/signoff/ir_$$name \
 	        > $(IR_DIR)/ir_$$name.log 2>&1; echo $$? > $(IR_DIR)/ir_$$name.status; } & \
 	done; \
 	wait; \
@@ -729,7 +757,7 @@ hold-buffers:
 # The count must pass on a small fixture written at test time, and fail over
 # its bound, on a layout without hold cells, and on a DEF that is cut short
 # or not there.
-HOLD_TEST_DIR := build/hold_selftest
+HOLD_TEST_DIR := $(BUILD_ROOT)/hold_selftest
 
 # hold_case NAME,LEVEL,MAX counts HOLD_TEST_DIR/NAME.def and sets status
 hold_case = status=0; \
@@ -770,7 +798,7 @@ hold-buffers-selftest:
 # summary of both levels' Vt mix, leakage by flavour and slacks before and
 # after, and the recovered top's flat timing (scripts/vt_records.py). It
 # reads what make signoff left.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
 TOP_VIEW_DIR := $(TOP_DIR)/views
 
 $(call stamp,$(TOP_VIEW_DIR)/views.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TILE)/abstract.tcl,)
@@ -792,14 +820,14 @@ handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
 .PHONY: handoff
 handoff: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_VIEWS)/$(TOP)_FF.lib
 	rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,$(TILE),$(ECO_TILE_DIR),$(ECO_TILE_VIEWS),build/signoff/$(TILE)_vt)
-	$(call handoff_level,$(TOP),$(ECO_TOP_DIR),$(ECO_TOP_VIEWS),build/signoff/$(TOP)_vt)
+	$(call handoff_level,$(TILE),$(ECO_TILE_DIR),$(ECO_TILE_VIEWS),$(BUILD_ROOT)/signoff/$(TILE)_vt)
+	$(call handoff_level,$(TOP),$(ECO_TOP_DIR),$(ECO_TOP_VIEWS),$(BUILD_ROOT)/signoff/$(TOP)_vt)
 	mkdir -p $(HANDOFF_DIR)/vt_records
 	cp -r $(VT_DIR) $(HANDOFF_DIR)/vt_records/closed
 	cp -r $(VT_VT_DIR) $(HANDOFF_DIR)/vt_records/recovered
 	python3 scripts/vt_records.py --flat $(FLAT_DIR) --out $(HANDOFF_DIR)/vt_records/summary.txt \
 	    $(foreach level,$(TILE) $(TOP),--level $(level) --closed-timing $(ECO_DIR)/$(level)/ext/timing \
-	        --recovered-timing build/signoff/$(level)_vt/timing \
+	        --recovered-timing $(BUILD_ROOT)/signoff/$(level)_vt/timing \
 	        --closed-vt $(VT_DIR)/$(level) --recovered-vt $(VT_VT_DIR)/$(level))
 	ls -l $(HANDOFF_DIR)/*
 
@@ -848,10 +876,10 @@ ci-cases:
 # Function
 # ----------------------------------------------------------------------------
 ci-function-tile:
-	signoff run signoff/$(TILE).toml -j $(THREADS) --only $(CI_GROUPS) --out $(CI_DIR)/function_tile
+	signoff run $(TILE_CONFIG) -j $(THREADS) --only $(CI_GROUPS) --out $(CI_DIR)/function_tile
 
 ci-function-top:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_GROUPS) --out $(CI_DIR)/function_top
+	signoff run $(TOP_CONFIG) -j $(THREADS) --only $(CI_GROUPS) --out $(CI_DIR)/function_top
 
 # ----------------------------------------------------------------------------
 # Tile through placement, and its netlist against the RTL

@@ -6,7 +6,9 @@
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 909 [get_ports clk]
+# The speed grade sets the mission period, CLK_PERIOD_PS (909 or 833).
+set mission_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $mission_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 

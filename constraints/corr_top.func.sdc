@@ -6,7 +6,9 @@
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 909 [get_ports clk]
+# The speed grade sets the mission period, CLK_PERIOD_PS (909 or 833).
+set mission_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $mission_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -76,5 +78,5 @@ set_false_path -setup -to   $scan_outputs
 # rst_n is asynchronous and goes straight into the two-flop synchronizer,
 # so only its wire to the first stage is bounded, to one period, and its
 # hold is not checked.
-set_max_delay 909 -ignore_clock_latency -from $reset_input
+set_max_delay $mission_period -ignore_clock_latency -from $reset_input
 set_false_path -hold -from $reset_input

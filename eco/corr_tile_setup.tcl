@@ -7,4 +7,4 @@
 source flow/corr_tile/setup.tcl
 # The session of one corner reads the recovered database and that corner's
 # sign-off extraction from a folder of its own.
-set build_dir build/eco/corr_tile/corner_$::env(VIEW_CORNER)
+set build_dir $::env(BUILD_ROOT)/eco/corr_tile/corner_$::env(VIEW_CORNER)

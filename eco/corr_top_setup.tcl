@@ -8,8 +8,8 @@
 source flow/corr_top/setup.tcl
 # The session of one corner reads the recovered database and that corner's
 # sign-off extraction from a folder of its own.
-set build_dir build/eco/corr_top/corner_$::env(VIEW_CORNER)
-set tile_views build/eco/corr_tile/views
+set build_dir $::env(BUILD_ROOT)/eco/corr_top/corner_$::env(VIEW_CORNER)
+set tile_views $::env(BUILD_ROOT)/eco/corr_tile/views
 set macro_lefs [list \
     $kit/lef/fakeregfile_128x64.lef \
     $kit/lef/fakeram7_128x64.lef \

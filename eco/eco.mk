@@ -18,7 +18,7 @@
 # The tile's ECO runs first. The top's ECO times the top against the
 # recovered tile's views, and its GDS takes the recovered tile's GDS.
 
-ECO_DIR      := build/eco
+ECO_DIR      := $(BUILD_ROOT)/eco
 ECO_TILE_DIR := $(ECO_DIR)/$(TILE)
 ECO_TOP_DIR  := $(ECO_DIR)/$(TOP)
 
@@ -51,7 +51,7 @@ $(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_TOP_SETU
 # Tile
 # ----------------------------------------------------------------------------
 $(ECO_TILE_EXT)/report.json: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
-	signoff run signoff/$(TILE).toml --only parasitics --out $(ECO_TILE_EXT) > $(ECO_TILE_DIR)/ext.log 2>&1 \
+	signoff run $(TILE_CONFIG) --only parasitics --out $(ECO_TILE_EXT) > $(ECO_TILE_DIR)/ext.log 2>&1 \
 	    || { cat $(ECO_TILE_DIR)/ext.log; false; }
 
 $(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(ECO_TILE_EXT)/report.json
@@ -100,7 +100,7 @@ eco-tile: $(ECO_TILE_ALL)
 # Top
 # ----------------------------------------------------------------------------
 $(ECO_TOP_EXT)/report.json: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
-	signoff run signoff/$(TOP).toml --only parasitics --out $(ECO_TOP_EXT) > $(ECO_TOP_DIR)/ext.log 2>&1 \
+	signoff run $(TOP_CONFIG) --only parasitics --out $(ECO_TOP_EXT) > $(ECO_TOP_DIR)/ext.log 2>&1 \
 	    || { cat $(ECO_TOP_DIR)/ext.log; false; }
 
 $(ECO_TOP_DIR)/6_final.def: $(ECO_TOP_DIR)/eco.md5 $(TOP_DIR)/6_final.def $(ECO_TOP_EXT)/report.json \
@@ -129,10 +129,10 @@ eco-top: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 .PHONY: signoff-tile-vt signoff-top-vt
 signoff-tile-vt: $(ECO_TILE_ALL)
-	signoff run signoff/$(TILE)_vt.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)_vt
+	signoff run $(TILE_VT_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/$(TILE)_vt
 
 signoff-top-vt: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds
-	signoff run signoff/$(TOP)_vt.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_vt
+	signoff run $(TOP_VT_CONFIG) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/$(TOP)_vt
 
 # ----------------------------------------------------------------------------
 # Vt mix and leakage of the recovered levels
@@ -147,10 +147,10 @@ vt-mix-vt:
 	@rm -rf $(VT_VT_DIR)
 	@failed=0; \
 	echo "---- $(TILE), recovered"; \
-	$(call vt_level,$(TILE),build/signoff/$(TILE)_vt/layout/final.v,build/signoff/$(TILE)_vt/parasitics/TT.spef,,$(VT_VT_DIR)/$(TILE)) \
+	$(call vt_level,$(TILE),$(BUILD_ROOT)/signoff/$(TILE)_vt/layout/final.v,$(BUILD_ROOT)/signoff/$(TILE)_vt/parasitics/TT.spef,,$(VT_VT_DIR)/$(TILE)) \
 	    || failed=1; \
 	echo "---- $(TOP), recovered"; \
-	$(call vt_level,$(TOP),build/signoff/$(TOP)_vt/layout/final.v,build/signoff/$(TOP)_vt/parasitics/TT.spef,$(ECO_TILE_VIEWS)/$(TILE)_TT.lib,$(VT_VT_DIR)/$(TOP)) \
+	$(call vt_level,$(TOP),$(BUILD_ROOT)/signoff/$(TOP)_vt/layout/final.v,$(BUILD_ROOT)/signoff/$(TOP)_vt/parasitics/TT.spef,$(ECO_TILE_VIEWS)/$(TILE)_TT.lib,$(VT_VT_DIR)/$(TOP)) \
 	    || failed=1; \
 	test $$failed -eq 0
 

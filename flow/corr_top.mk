@@ -6,7 +6,7 @@
     top-picture top-picture-routed top-signoff-early top-signoff clean-top
 
 TOP       := corr_top
-TOP_DIR   := build/$(TOP)
+TOP_DIR   := $(BUILD_ROOT)/$(TOP)
 TOP_RTL   := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC   := constraints/$(TOP).func.sdc
 TOP_FLOW  := flow/$(TOP)/setup.tcl $(filter-out $(FLOW_READERS),$(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
@@ -128,7 +128,7 @@ top-picture: doc/images/$(TOP)_placed.png
 top-picture-routed: doc/images/$(TOP)_routed.png
 
 top-signoff-early: $(TOP_DIR)/3_place.def $(TILE_VIEWS)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(TOP_DIR)/signoff_early
+	signoff run $(TOP_CONFIG) -j $(THREADS) --early $< --out $(TOP_DIR)/signoff_early
 
 top-signoff: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TILE_VIEWS)
-	signoff run signoff/$(TOP).toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	signoff run $(TOP_CONFIG) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/$(TOP)

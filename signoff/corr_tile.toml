@@ -13,13 +13,16 @@ gds   = "build/corr_tile/6_final.gds"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# The constraints take the grade's mission period from CLK_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc  = ["constraints/corr_tile.func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/corr_tile.shift.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set design      corr_tile
-set build_dir   build/corr_tile
+set build_dir   $::env(BUILD_ROOT)/corr_tile
 set sdc_file    constraints/corr_tile.func.sdc
 set kit         $::env(FLOW_HOME)/platforms/asap7
 set vt_flavours {R L SL}

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set design      corr_top
-set build_dir   build/corr_top
+set build_dir   $::env(BUILD_ROOT)/corr_top
 set sdc_file    constraints/corr_top.func.sdc
 set kit         $::env(FLOW_HOME)/platforms/asap7
 set vt_flavours {R L SL}
@@ -21,7 +21,7 @@ set dont_use {
 # ----------------------------------------------------------------------------
 # The tile's abstract and timing views come from its own finished layout.
 # The SRAM views are typical only and stand for both corners.
-set tile_views build/corr_tile/views
+set tile_views $::env(BUILD_ROOT)/corr_tile/views
 set macro_lefs [list \
     $kit/lef/fakeregfile_128x64.lef \
     $kit/lef/fakeram7_128x64.lef \
