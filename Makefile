@@ -840,7 +840,8 @@ CI_DIR    := build/ci
 CI_TREE   := $(CI_DIR)/tree
 CI_GROUPS := lock,design,bench,mutants,coverage
 CI_STEPS  := model cases function-tile function-top tile-flow equivalence early-tile \
-    top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest
+    top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest \
+    tile-flow-1200 early-tile-1200
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -914,6 +915,18 @@ ci-early-tile:
 
 ci-early-top:
 	$(call early,$(TOP),$(TOP_DIR)/3_place.def)
+
+# ----------------------------------------------------------------------------
+# Tile of the 1.2 GHz grade
+# ----------------------------------------------------------------------------
+# The grade's tile through placement and its early sign-off. The grade's top
+# is left out, to keep CI near 20 minutes.
+ci-tile-flow-1200:
+	$(MAKE) -C $(CI_TREE) GRADE=1200 place check-place
+	cat $(CI_TREE)/build/grade_1200/$(TILE)/reports/3_place_summary.rpt
+
+ci-early-tile-1200:
+	$(call early,$(TILE)_1200,build/grade_1200/$(TILE)/3_place.def)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
