@@ -114,6 +114,65 @@ if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0
 }
 
 # ----------------------------------------------------------------------------
+# Clock offset of the tiles
+# ----------------------------------------------------------------------------
+# S is the mean clock arrival at the tiles' input and dump registers less
+# that at the heads, which launch into the tiles, and at the bank sums,
+# which capture the dumps. A later S gives the head side slack and takes it
+# from the dump side.
+proc register_group {pattern} {
+    set pins {}
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {![string match $pattern [get_full_name $pin]]} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend pins $pin
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $pins]} {
+        return {}
+    }
+    return [list [get_cells -of_objects $pins] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+
+proc worst_between {side from to} {
+    set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        return "none"
+    }
+    return [format "%.1f ps" [get_property [lindex $paths 0] slack]]
+}
+
+set offset_groups {}
+foreach {group pattern} {
+    tile_inputs "g_tile*/*_q\\\[*"
+    tile_dumps  "g_tile*/dump_*"
+    heads       "u_head_*held*"
+    banks       "g_bank*u_bank*sum*"
+} {
+    dict set offset_groups $group [register_group $pattern]
+}
+set missing [lmap group [dict keys $offset_groups] {
+    expr {[dict get $offset_groups $group] eq {} ? $group : [continue]}
+}]
+if {[llength $missing]} {
+    result 0 "tile clock offset" "no registers found for [join $missing {, }]"
+} else {
+    lassign [dict get $offset_groups tile_inputs] input_cells input_mean
+    lassign [dict get $offset_groups tile_dumps] dump_cells dump_mean
+    lassign [dict get $offset_groups heads] head_cells head_mean
+    lassign [dict get $offset_groups banks] bank_cells bank_mean
+    set side [expr {$corner eq "SS" ? "max" : "min"}]
+    set check [expr {$corner eq "SS" ? "setup" : "hold"}]
+    info_line "tile offset S, head side" [format "inputs %.1f ps after the heads, worst %s %s" \
+        [expr {$input_mean - $head_mean}] $check [worst_between $side $head_cells $input_cells]]
+    info_line "tile offset S, dump side" [format "dumps %.1f ps after the bank sums, worst %s %s" \
+        [expr {$dump_mean - $bank_mean}] $check [worst_between $side $dump_cells $bank_cells]]
+}
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 report_checks -path_delay max -group_path_count 20 -digits 1 -fields {slew capacitance fanout} \
