@@ -789,6 +789,27 @@ hold-buffers-selftest:
 	@echo "the hold cell count failed on every bad input, as it must"
 
 # ============================================================================
+# Path classes
+# ============================================================================
+# The worst setup slack at SS and hold slack at FF of each class of path in
+# the grade's run records (tile: inputs, pre-accumulators, row mux; top:
+# capture, heads, dumps, memories, count output), at placement, after the
+# tree and after routing. It reads the stages and builds nothing.
+PATHS_DIR    := $(BUILD_ROOT)/paths
+PATHS_STAGES := 3_place 4_cts 6_final
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATHS_DIR)
+	@for level in $(TILE) $(TOP); do \
+	    for stage in $(PATHS_STAGES); do \
+	        PATHS_LEVEL=$$level PATHS_STAGE=$$stage PATHS_OUT=$(PATHS_DIR)/$${level}_$$stage.txt \
+	            $(call run_pnr,scripts/path_classes.tcl,$(PATHS_DIR)/$${level}_$$stage.log) || exit 1; \
+	        cat $(PATHS_DIR)/$${level}_$$stage.txt; \
+	    done; \
+	done
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 # Each recovered level's views for chip integration, gathered from its
