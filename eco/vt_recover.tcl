@@ -129,16 +129,35 @@ proc with_flavour {master vt} {
     return $other
 }
 
+# Cells that drive the outputs listed in ECO_KEEP_OUTPUTS keep their
+# flavour, for a level above that has no slack to give on paths through them.
+set kept_outputs [expr {[info exists ::env(ECO_KEEP_OUTPUTS)] ? $::env(ECO_KEEP_OUTPUTS) : ""}]
+set kept [dict create]
+if {$kept_outputs ne ""} {
+    set ports [get_ports -quiet $kept_outputs]
+    if {![llength $ports]} {
+        error "vt_recover: no output matches ECO_KEEP_OUTPUTS ($kept_outputs)"
+    }
+    foreach cell [get_fanin -to $ports -only_cells] {
+        dict set kept [get_full_name $cell] 1
+    }
+}
+
 set block [ord::get_db_block]
 set candidates {}
 set skipped_clock 0
 set skipped_seq 0
+set skipped_kept 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set vt [flavour_of $master]
     if {$vt eq "" || $vt eq "R"} { continue }
     if {[$inst isDoNotTouch]} { continue }
     set name [$inst getName]
+    if {[dict exists $kept $name]} {
+        incr skipped_kept
+        continue
+    }
     set cell [get_cells -quiet $name]
     if {$cell eq ""} { continue }
     # Taps, fillers and decaps have no timing view and no part here.
@@ -163,6 +182,9 @@ foreach inst [$block getInsts] {
 }
 set candidates [lsort -real -decreasing -index 2 $candidates]
 note "candidates: [llength $candidates] SLVT and LVT cells; left alone: $skipped_clock on clock nets, $skipped_seq sequential"
+if {$kept_outputs ne ""} {
+    note "kept for the outputs $kept_outputs: $skipped_kept cells"
+}
 
 # ----------------------------------------------------------------------------
 # Swaps
