@@ -261,6 +261,23 @@ proc cells_on_paths {paths} {
     return $names
 }
 
+# Cells that drive the side inputs of the paths' cells. The timer carries
+# the slowest slew over all of a cell's inputs, so a swapped side driver
+# can slow a path that no swapped cell lies on.
+proc side_drivers_of_paths {paths} {
+    set names [dict create]
+    foreach cell [dict keys [cells_on_paths $paths]] {
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet $cell] -filter "direction == input"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set names [file dirname [get_full_name $driver]] 1
+            }
+        }
+    }
+    return $names
+}
+
 set setup_target [expr {min($setup_start, $setup_margin)}]
 set undone_setup 0
 for {set round 0} {$round < 20} {incr round} {
@@ -268,9 +285,12 @@ for {set round 0} {$round < 20} {incr round} {
     set paths [find_timing_paths -path_delay max -scene SS -group_path_count 500 \
         -slack_max $setup_target]
     set count [take_back [cells_on_paths $paths]]
+    if {$count == 0} {
+        set count [take_back [side_drivers_of_paths $paths]]
+    }
     incr undone_setup $count
     if {$count == 0} {
-        note "round $round: setup under $setup_target ps, and no swapped cell is on those paths"
+        note "round $round: setup under $setup_target ps, and no swapped cell is on those paths or drives them"
         break
     }
 }
