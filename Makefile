@@ -173,19 +173,19 @@ clean-tile:
 # Pictures and early sign-off
 # ----------------------------------------------------------------------------
 # The picture is drawn by OpenROAD and cut to 16 colours to stay small.
-doc/images/$(TILE)_placed.png: $(TILE_DIR)/3_place.def flow/lib/picture.tcl
+doc/images/$(TILE)$(GRADE_SUFFIX)_placed.png: $(TILE_DIR)/3_place.def flow/lib/picture.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TILE_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_init -exit flow/lib/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
 	convert $(TILE_DIR)/3_place.png -colors 16 $@
 
-doc/images/$(TILE)_routed.png: $(TILE_DIR)/6_final.def flow/lib/picture.tcl
+doc/images/$(TILE)$(GRADE_SUFFIX)_routed.png: $(TILE_DIR)/6_final.def flow/lib/picture.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TILE_DIR)/6_final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(THREADS) -no_init -exit flow/lib/picture.tcl > $(TILE_DIR)/logs/picture_routed.log 2>&1
 	convert $(TILE_DIR)/6_final.png -colors 16 $@
 
-pictures: doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png
+pictures: doc/images/$(TILE)$(GRADE_SUFFIX)_placed.png doc/images/$(TILE)$(GRADE_SUFFIX)_routed.png
 
 signoff-early: $(TILE_DIR)/3_place.def
 	signoff run $(TILE_CONFIG) -j $(THREADS) --early $< --out $(BUILD_ROOT)/signoff_early_tile
@@ -711,7 +711,7 @@ ir-alignments: $(IR_NEEDS)
 # The layout as doc/images/corr_top_routed.png draws the closed top, and a
 # map of every standard cell by threshold voltage, the tiles' own cells
 # drawn in each tile (scripts/vt_map.py: RVT grey, LVT blue, SLVT red).
-doc/images/$(TOP)_recovered.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(TILE).lef flow/lib/picture.tcl
+doc/images/$(TOP)$(GRADE_SUFFIX)_recovered.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(TILE).lef flow/lib/picture.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(ECO_TOP_DIR)/6_final.png LAYOUT_DENSITY=2 \
 	    LAYOUT_LEFS="$(TOP_RAM_LEFS) $(ECO_TILE_VIEWS)/$(TILE).lef" \
@@ -719,7 +719,7 @@ doc/images/$(TOP)_recovered.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(
 	    openroad -threads $(THREADS) -no_init -exit flow/lib/picture.tcl > $(ECO_TOP_DIR)/picture.log 2>&1
 	convert $(ECO_TOP_DIR)/6_final.png -colors 16 $@
 
-doc/images/$(TOP)_vt_map.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(TILE).lef \
+doc/images/$(TOP)$(GRADE_SUFFIX)_vt_map.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(TILE).lef \
         scripts/vt_map.py
 	mkdir -p $(dir $@)
 	python3 scripts/vt_map.py --def $< --lef $(KIT_CELL_LEFS) $(TOP_RAM_LEFS) $(ECO_TILE_VIEWS)/$(TILE).lef \
@@ -727,7 +727,7 @@ doc/images/$(TOP)_vt_map.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_DIR)/6_final
 	convert $(ECO_TOP_DIR)/vt_map.ppm -colors 16 $@
 
 .PHONY: recovered-pictures
-recovered-pictures: doc/images/$(TOP)_recovered.png doc/images/$(TOP)_vt_map.png
+recovered-pictures: doc/images/$(TOP)$(GRADE_SUFFIX)_recovered.png doc/images/$(TOP)$(GRADE_SUFFIX)_vt_map.png
 
 # ----------------------------------------------------------------------------
 # Hold buffers by class

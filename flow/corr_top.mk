@@ -106,7 +106,7 @@ top-gds: $(TOP_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 # At the top's scale the cells are drawn as their density in 2 um bins,
 # under the macros and pins, without the grid above M4.
-doc/images/$(TOP)_placed.png: $(TOP_DIR)/3_place.def flow/lib/picture.tcl
+doc/images/$(TOP)$(GRADE_SUFFIX)_placed.png: $(TOP_DIR)/3_place.def flow/lib/picture.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP_DIR)/3_place.png LAYOUT_DENSITY=2 \
 	    LAYOUT_LEFS="$(TOP_RAM_LEFS) $(TILE_VIEW_DIR)/$(TILE).lef" \
@@ -116,7 +116,7 @@ doc/images/$(TOP)_placed.png: $(TOP_DIR)/3_place.def flow/lib/picture.tcl
 
 # The routed picture shows the signal layers over the tiles, with the grid
 # above M6 left out.
-doc/images/$(TOP)_routed.png: $(TOP_DIR)/6_final.def flow/lib/picture.tcl
+doc/images/$(TOP)$(GRADE_SUFFIX)_routed.png: $(TOP_DIR)/6_final.def flow/lib/picture.tcl
 	mkdir -p $(dir $@)
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(TOP_DIR)/6_final.png LAYOUT_DENSITY=2 \
 	    LAYOUT_LEFS="$(TOP_RAM_LEFS) $(TILE_VIEW_DIR)/$(TILE).lef" \
@@ -124,8 +124,8 @@ doc/images/$(TOP)_routed.png: $(TOP_DIR)/6_final.def flow/lib/picture.tcl
 	    openroad -threads $(THREADS) -no_init -exit flow/lib/picture.tcl > $(TOP_DIR)/logs/picture_routed.log 2>&1
 	convert $(TOP_DIR)/6_final.png -colors 16 $@
 
-top-picture: doc/images/$(TOP)_placed.png
-top-picture-routed: doc/images/$(TOP)_routed.png
+top-picture: doc/images/$(TOP)$(GRADE_SUFFIX)_placed.png
+top-picture-routed: doc/images/$(TOP)$(GRADE_SUFFIX)_routed.png
 
 top-signoff-early: $(TOP_DIR)/3_place.def $(TILE_VIEWS)
 	signoff run $(TOP_CONFIG) -j $(THREADS) --early $< --out $(TOP_DIR)/signoff_early
