@@ -78,7 +78,9 @@ TILE_RTL  := $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC  := constraints/$(TILE).func.sdc
 # Pictures and checks only read a stage, so they are no input of one.
 FLOW_READERS := flow/lib/picture.tcl flow/lib/check_%.tcl flow/lib/equiv_netlist.tcl
-TILE_FLOW := flow/$(TILE)/setup.tcl $(filter-out $(FLOW_READERS),$(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
+# The clock trunk is sourced by the top's clock stage alone.
+TOP_CLOCK_LIBS := flow/lib/clock_trunk.tcl
+TILE_FLOW := flow/$(TILE)/setup.tcl $(filter-out $(FLOW_READERS) $(TOP_CLOCK_LIBS),$(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
 
 $(call stamp,$(TILE_DIR)/1_synth.md5,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,)
 $(call stamp,$(TILE_DIR)/2_floorplan.md5,$(TILE_SDC) $(TILE_FLOW) flow/$(TILE)/floorplan.tcl,)

@@ -9,7 +9,7 @@ TOP       := corr_top
 TOP_DIR   := $(BUILD_ROOT)/$(TOP)
 TOP_RTL   := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC   := constraints/$(TOP).func.sdc
-TOP_FLOW  := flow/$(TOP)/setup.tcl $(filter-out $(FLOW_READERS),$(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
+TOP_FLOW  := flow/$(TOP)/setup.tcl $(filter-out $(FLOW_READERS) $(TOP_CLOCK_LIBS),$(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
 
 KIT_DIR      := $(FLOW_HOME)/platforms/asap7
 TOP_RAM_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
@@ -32,7 +32,7 @@ TILE_VIEWS := $(TILE_VIEW_DIR)/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_VIEW
 $(call stamp,$(TOP_DIR)/1_synth.md5,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TILE_VIEW_DIR)/$(TILE)_SS.lib,$(TOP_RTL))
 $(call stamp,$(TOP_DIR)/2_floorplan.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(TILE_VIEWS),)
 $(call stamp,$(TOP_DIR)/3_place.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/place.tcl,)
-$(call stamp,$(TOP_DIR)/4_cts.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/clock.tcl,)
+$(call stamp,$(TOP_DIR)/4_cts.md5,$(TOP_SDC) $(TOP_FLOW) $(TOP_CLOCK_LIBS) flow/$(TOP)/clock.tcl,)
 $(call stamp,$(TOP_DIR)/5_1_grt.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/route.tcl,)
 $(call stamp,$(TOP_DIR)/5_2_route.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/route.tcl,)
 $(call stamp,$(TOP_DIR)/6_final.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/finish.tcl,)

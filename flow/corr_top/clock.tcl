@@ -21,9 +21,22 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # The kit's clock wire estimate (51 ohm/um) is far above M5's 19 ohm/um, on
 # which the trunks run, and would oversize the tree.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis {*}[run_hook clock_tree_options] \
-    -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+if {$::env(GRADE) == 1200} {
+    # Trunk and taps
+    # At 1.2 GHz the tree comes from the port over a placed trunk, equal in
+    # length and buffers to every column, and the tree builder makes only
+    # the leaves below the taps and the gated nets.
+    source flow/lib/clock_trunk.tcl
+    set tree_nets [clock_trunk_build clk corr_tile ICG* BUFx16f_ASAP7_75t_R 110 400]
+    detailed_placement
+    clock_tree_synthesis {*}[run_hook clock_tree_options] -clk_nets $tree_nets \
+        -root_buf BUFx12f_ASAP7_75t_R \
+        -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+} else {
+    clock_tree_synthesis {*}[run_hook clock_tree_options] \
+        -root_buf BUFx12f_ASAP7_75t_R \
+        -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+}
 
 # Memory clock pins ahead of their launching registers
 # Each memory clock pin then gets a buffer of its own on the net two levels
@@ -33,10 +46,22 @@ clock_tree_synthesis {*}[run_hook clock_tree_options] \
 # the memories stayed 6 ps behind their registers at FF.
 macro_clock_feed BUFx12f_ASAP7_75t_R 2 $build_dir/reports/4_cts_macro_clock.rpt
 
+# Tap balance
+# The memories' buffers load the nets above the leaves and slowed one tap
+# by 75 ps, so the taps are balanced after them.
+if {$::env(GRADE) == 1200} {
+    balance_clock_branches BUFx4_ASAP7_75t_R 33 3 corr_tile $tile_views/corr_tile_SS.lib clk
+    set_dont_touch [get_cells $::clock_trunk_cells]
+}
+
 # Port budgets count from the registers' mean arrival once the tree stands.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+if {$::env(GRADE) == 1200} {
+    estimate_parasitics -placement
+    report_clock_taps $build_dir/reports/4_cts_clock_taps.rpt
+}
 
 # Scan hops launch from the later clock leaf, to spare hold buffers.
 scan_reorder 20 scan_in scan_out {*u_sync.meta*} 128
