@@ -188,8 +188,8 @@ proc move_sinks {sinks net} {
 # the nets behind clock gates, for clock_tree_synthesis -clk_nets.
 #
 # The trunk runs along the channel between array rows nearest the port and
-# branches as an H over the array columns. Each column end feeds a tap that
-# drives the column's tile clock pins with no tree below it, a tap for the
+# branches as an H over the array columns. Each column end feeds a tap for
+# each of the column's tiles, with no tree below it, a tap for the
 # registers in the column's channel, and the taps of the register groups
 # nearest to it. The registers outside the array are halved across their
 # longer side into groups of at most band_size, each with its own tap. The
@@ -265,11 +265,17 @@ proc clock_trunk_build {port array_master gate_pattern cell step band_size} {
 
     # Tap drivers
     # A tap's driver stands at its sinks' centroid and is fed from the
-    # nearest end of the H branches, up or down its channel first. The
-    # tiles' taps stand at the column ends.
+    # nearest end of the H branches, up or down its channel first. Each
+    # tile has a tap of its own in the channel beside its clock pin: one
+    # tap for a column's four pins left them a slew of 250 ps at SS, which
+    # slowed the tiles' outputs by 25 ps.
     set taps {}
+    set index 0
     dict for {column sinks} $tiles {
-        lappend taps [list tiles$column $column $sinks 0]
+        foreach sink $sinks {
+            lappend taps [list tile$index $column [list $sink] 0]
+            incr index
+        }
     }
     dict for {column sinks} $channels {
         lappend taps [list channel$column $column $sinks 1]
@@ -290,9 +296,8 @@ proc clock_trunk_build {port array_master gate_pattern cell step band_size} {
         lassign $tap region column sinks listed
         lassign [centroid $sinks] x y
         set end_x [lindex $tap_xs $column]
-        if {[string match tiles* $region]} {
+        if {[string match tile* $region]} {
             set x $end_x
-            set y $trunk_y
         }
         set name clock_tap_$region
         set input [trunk_run ${name}_feed $cell $end_x $trunk_y $x $y $step [dict get $ends $column]]
@@ -436,6 +441,8 @@ proc branch_leaves {net} {
 # target, because the buffers' delay varies with their load, and the
 # target stays that of the first round.
 #
+# The delay buffers are fixed beside their branch, because three of them
+# left to the legalizer in the crowded west strip added 156 ps, not 99.
 # Once balanced, the tree's cells are fixed in place, since later
 # legalization moved a tap's first buffer 90 um and made it 100 ps late.
 proc balance_clock_branches {cell step_ps rounds block_master block_lib block_pin} {
@@ -469,7 +476,9 @@ proc balance_clock_branches {cell step_ps rounds block_master block_lib block_pi
                 insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                     -buffer_name $name -net_name ${name}_net
-                lappend ::clock_trunk_cells [get_full_name [lindex [get_cells ${name}*] end]]
+                set delay [get_full_name [lindex [get_cells ${name}*] end]]
+                place_on_row [$block findInst $delay] $x $y
+                lappend ::clock_trunk_cells $delay
                 incr index
                 incr added
             }
