@@ -31,7 +31,7 @@ clock_tree_synthesis {*}[run_hook clock_tree_options] \
 # their 50 ps of hold needs few delay cells. Fed one level above, the
 # buffer with its 25 fF pin load was as slow as the registers' leaf, and
 # the memories stayed 6 ps behind their registers at FF.
-macro_clock_feed BUFx12f_ASAP7_75t_R 2 $build_dir/reports/4_cts_macro_clock.rpt
+macro_clock_feed BUFx12f_ASAP7_75t_R 2 $build_dir/reports/4_cts_macro_clock.rpt $macro_clock_placement
 
 # Port budgets count from the registers' mean arrival once the tree stands.
 set ::clock_tree_built 1
@@ -51,6 +51,28 @@ repair_timing -setup -setup_margin 10
 repair_hold 5
 detailed_placement
 check_placement
+
+# Clock cells fixed
+# The repairs after global routing move cells off the rails that sag most,
+# and do not time the clock again. Once the memory clock buffers stood on
+# fed columns, the next cells in line held a tile's leaf buffer, which went
+# 18 um from the tile's clock pin, so the tile was clocked 100 ps late and
+# setup missed by 66 ps. The 1.2 GHz grade therefore fixes every cell that
+# drives a clock net once the tree is repaired.
+if {$macro_clock_placement eq "fed"} {
+    set fixed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                $inst setPlacementStatus FIRM
+                incr fixed
+                break
+            }
+        }
+    }
+    puts "clock: $fixed clock cells fixed in place"
+}
 
 save_stage 4_cts
 estimate_parasitics -placement

@@ -34,6 +34,18 @@ foreach corner $corners {
         $tile_views/corr_tile_$corner.lib]
 }
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The 1.2 GHz grade draws about a tenth more current than the 1.1 GHz grade.
+# Its memory clock buffers stand where the grid feeds both rails. The
+# 1.1 GHz grade keeps the layout of its release.
+set grade $::env(GRADE)
+if {$grade ni {1100 1200}} {
+    error "setup: GRADE is 1100 or 1200, not $grade"
+}
+set macro_clock_placement [expr {$grade == 1200 ? "fed" : "beside"}]
+
 source flow/lib/stage.tcl
 source flow/lib/hold_repair.tcl
 source flow/lib/macro_clock.tcl

@@ -79,13 +79,138 @@ proc clock_arrival {pins} {
 }
 
 # ----------------------------------------------------------------------------
+# Fed rail columns
+# ----------------------------------------------------------------------------
+# Cell positions on the rows where both rails of the row have a via up to
+# the grid under the cell, as {row_y x_min x_max step orient} with the
+# cell's left edge in [x_min, x_max]. A rail's via up is one whose bottom
+# layer is the rail's upper layer.
+proc fed_sites {block master} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set rail_layer [rail_layer $block]
+
+    set feeds [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ne $rail_layer} continue
+                dict lappend feeds [expr {([$box yMin] + [$box yMax]) / 2}] \
+                    [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+
+    set sites {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set bottom [$box yMin]
+        set top [expr {$bottom + $height}]
+        if {![dict exists $feeds $bottom] || ![dict exists $feeds $top]} continue
+        set step [[$row getSite] getWidth]
+        foreach low [dict get $feeds $bottom] {
+            foreach high [dict get $feeds $top] {
+                if {abs($low - $high) >= $width / 2} continue
+                # Left edges on the site grid that keep both vias under the cell
+                set left [expr {max($low, $high) - $width + $step}]
+                set right [expr {min($low, $high) - $step}]
+                set first [expr {[$box xMin] + $step * int(ceil(double($left - [$box xMin]) / $step))}]
+                set last [expr {[$box xMin] + $step * int(floor(double($right - [$box xMin]) / $step))}]
+                set first [expr {max($first, [$box xMin])}]
+                set last [expr {min($last, [$box xMax] - $width)}]
+                if {$first <= $last} {
+                    lappend sites [list $bottom $first $last $step [$row getOrient]]
+                }
+            }
+        }
+    }
+    if {$sites eq {}} {
+        error "macro_clock_feed: no row has a fed rail column"
+    }
+    return $sites
+}
+
+# The supply rails' layer above the first metal
+proc rail_layer {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN"} {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL" && [$layer getRoutingLevel] > 1} {
+                        return [$layer getName]
+                    }
+                }
+            }
+        }
+    }
+    error "macro_clock_feed: no supply rail above the first metal"
+}
+
+# Outlines of the fixed standard cells, which a buffer must not overlap
+proc fixed_boxes {block} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+# The free fed site nearest to a macro pin, on the pin's side of the macro,
+# as {x y distance orient} with the distance from the pin to the cell's middle
+proc fed_site {sites taken outline pin_x pin_y width height} {
+    set west [expr {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x}]
+    set best {}
+    foreach site $sites {
+        lassign $site y first last step orient
+        set rise [expr {abs($y + $height / 2 - $pin_y)}]
+        if {$best ne {} && $rise >= [lindex $best 2]} continue
+        for {set x $first} {$x <= $last} {incr x $step} {
+            if {$west ? $x + $width > [$outline xMin] : $x < [$outline xMax]} continue
+            set distance [expr {abs($x + $width / 2 - $pin_x) + $rise}]
+            if {$best ne {} && $distance >= [lindex $best 2]} continue
+            set free 1
+            foreach box $taken {
+                lassign $box x1 y1 x2 y2
+                if {$x < $x2 && $x + $width > $x1 && $y < $y2 && $y + $height > $y1} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set best [list $x $y $distance $orient]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "macro_clock_feed: no free fed site for the pin at ($pin_x, $pin_y)"
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
 # Feed
 # ----------------------------------------------------------------------------
 # Each macro clock pin leaves its leaf buffer for a buffer of its own, on
 # the net the given number of levels above the leaves of the registers that
 # launch into the macro, and no register moves. The tree builder ignores
 # set_clock_latency on pins, so the offset has to be built.
-proc macro_clock_feed {buffer_cell levels report} {
+#
+# With placement "beside", a buffer stands just outside the macro at its
+# pin's height. With placement "fed", it stands at the nearest free place
+# on the pin's side where both rails of its row have a via up to the grid
+# under it, because a strong buffer some microns along a bare rail from the
+# nearest via adds a drop of its own.
+proc macro_clock_feed {buffer_cell levels report {placement beside}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_cell]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -97,6 +222,13 @@ proc macro_clock_feed {buffer_cell levels report} {
     }
     if {$macros eq {}} {
         error "macro_clock_feed: no memory macro found"
+    }
+
+    if {$placement eq "fed"} {
+        set sites [fed_sites $block $master]
+        set taken [fixed_boxes $block]
+    } elseif {$placement ne "beside"} {
+        error "macro_clock_feed: placement is beside or fed, not $placement"
     }
 
     estimate_parasitics -placement
@@ -131,8 +263,19 @@ proc macro_clock_feed {buffer_cell levels report} {
             $clock_net setSigType CLOCK
             [$buffer findITerm A] connect [$block findNet $net_name]
             [$buffer findITerm Y] connect $clock_net
-            $buffer setLocation $x $pin_y
-            $buffer setPlacementStatus PLACED
+            if {$placement eq "fed"} {
+                set site [fed_site $sites $taken $outline $pin_x $pin_y [$master getWidth] [$master getHeight]]
+                lassign $site x y distance orient
+                lappend taken [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+                $buffer setOrient $orient
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                puts [format "macro_clock_feed: macro_clkbuf_%d at (%.3f, %.3f), %.3f um from its pin" \
+                    $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$distance / double($dbu)}]]
+            } else {
+                $buffer setLocation $x $pin_y
+                $buffer setPlacementStatus PLACED
+            }
 
             set old_net [$iterm getNet]
             set old_leaf [driving_inst $iterm]
