@@ -134,9 +134,10 @@ Alignment                  any: the macro is judged at four alignments, below
 
 The macro's M9 straps are 2.0 um wide, alternate VDD and VSS every 3 um,
 and run north to south over the whole core, so a 16 um pad covers two or
-three straps of its rail. In the analysis each such strap is fed at
-one point under the pad's centre; bumps whose centre falls outside the die
-feed nothing.
+three straps of its rail. In the 1.2 GHz grade they are 4.0 um wide and
+alternate every 5 um, so a pad covers two straps of its rail. In the
+analysis each such strap is fed at one point under the pad's centre; bumps
+whose centre falls outside the die feed nothing.
 
 The nominal alignment puts VDD bumps at (25 + 50 *i*, 25 + 50 *j*) um and
 VSS bumps at (50 + 50 *i*, 50 + 50 *j*) um from the macro's lower left

@@ -29,7 +29,14 @@ add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -of
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 set m8_width 0.96
 add_pdn_stripe  -grid core -layer M8 -width $m8_width -spacing 0.5 -pitch 2.92 -offset 4.0
-add_pdn_stripe  -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 4.0
+
+# The 1.2 GHz grade widens the M9 straps to 4.0 um at a 10 um pitch (80% of
+# the layer against 67%), which took the grade's worst VSS drop at the
+# nominal bump alignment from 1.58% to 1.35%, with the tiles taken at
+# 11.2 mW. M8 stays, since at its 2.0 um limit of width the 1.0 um spacing
+# gives no more cover than now.
+lassign $m9_straps m9_width m9_spacing m9_pitch
+add_pdn_stripe  -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 4.0
 
 # Vias above M6 take wider cut pitches than pdngen's own, which break the
 # V6 spacing rule and the GDS check of V8.

@@ -38,13 +38,15 @@ foreach corner $corners {
 # Speed grade
 # ----------------------------------------------------------------------------
 # The 1.2 GHz grade draws about a tenth more current than the 1.1 GHz grade.
-# Its memory clock buffers stand where the grid feeds both rails. The
-# 1.1 GHz grade keeps the layout of its release.
+# Its memory clock buffers stand where the grid feeds both rails, and its
+# M9 straps are wider (pdn.tcl). The 1.1 GHz grade keeps the layout of its
+# release.
 set grade $::env(GRADE)
 if {$grade ni {1100 1200}} {
     error "setup: GRADE is 1100 or 1200, not $grade"
 }
 set macro_clock_placement [expr {$grade == 1200 ? "fed" : "beside"}]
+set m9_straps [expr {$grade == 1200 ? {4.0 1.0 10.0} : {2.0 1.0 6.0}}]
 
 source flow/lib/stage.tcl
 source flow/lib/hold_repair.tcl
