@@ -41,10 +41,10 @@ its frame cycle is *n* mod 256.
 The ports are listed below by interface. Budgets are those of mode
 ``func``, against the mean clock arrival at the port registers.
 
-==================  ===  =====  =====  ==========================================
+==================  ===  =====  =====  ================================================
 Port                Dir  Width  Edge   Function
-==================  ===  =====  =====  ==========================================
-``clk``             in   1      west   clock, 0.909 ns
+==================  ===  =====  =====  ================================================
+``clk``             in   1      west   clock, 0.909 ns (1.1 GHz) or 0.833 ns (1.2 GHz)
 ``rst_n``           in   1      west   reset, active low, asynchronous
 ``smp_data``        in   512    west   receiver bytes, input delay 360 ps
 ``smp_strobe``      in   1      west   window strobe, input delay 360 ps
@@ -60,7 +60,7 @@ Port                Dir  Width  Edge   Function
 ``scan_en``         in   1      south  scan shift enable, 0 in mode ``func``
 ``scan_in``         in   148    south  scan chain inputs
 ``scan_out``        out  148    north  scan chain outputs
-==================  ===  =====  =====  ==========================================
+==================  ===  =====  =====  ================================================
 
 Scan chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 127
 lie in the tiles (chain 8 *t* + *j* is chain *j* of logical tile *t*), and

@@ -170,6 +170,21 @@ if {[llength $missing]} {
         [expr {$input_mean - $head_mean}] $check [worst_between $side $head_cells $input_cells]]
     info_line "tile offset S, dump side" [format "dumps %.1f ps after the bank sums, worst %s %s" \
         [expr {$dump_mean - $bank_mean}] $check [worst_between $side $dump_cells $bank_cells]]
+
+    # The earliest data at the tiles' input buffers, against the mean clock
+    # arrival at the tiles' input registers, bounds the tile's minimum
+    # input delay.
+    set earliest ""
+    foreach pin [get_pins -quiet g_tile*/input*/A] {
+        foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_min_$edge]
+            if {$arrival ne "" && $arrival ne "INF" && ($earliest eq "" || $arrival < $earliest)} {
+                set earliest $arrival
+            }
+        }
+    }
+    info_line "tile inputs, earliest" [expr {$earliest eq "" ? "no tile input buffer found" \
+        : [format "%.1f ps after the tile input registers' mean clock" [expr {$earliest - $input_mean}]]}]
 }
 
 # ----------------------------------------------------------------------------
