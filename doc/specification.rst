@@ -12,7 +12,8 @@ receivers over all 2,016 baselines, and servoes the thresholds of the 128
 quantizers that make those samples. It is a hard macro on ASAP7, clocked at
 1.1 GHz by one clock, ``clk``, taken from the front end's sample rate. Each
 receiver delivers two samples per cycle, so the block takes 2.2 GS/s per
-receiver.
+receiver. A second speed grade of the same block runs at 1.2 GHz for a
+front end of 2.4 GS/s (section 11).
 
 What the ports show, cycle by cycle, is given in the Combahee-CORR Interface
 Specification. This document gives the architecture behind it, the floorplan
@@ -415,3 +416,146 @@ Die, 405.216 x 486.000 um at 1.2:1              196,935
 The die area is therefore 196,935 um2. After routing the top's standard
 cells grow to 7,930 um2, with the clock tree, the hold buffers at the SRAMs
 and the repeaters in the channels, and the core is 55.6% covered.
+
+11 Speed grade of 1.2 GHz
+=========================
+
+11.1 Grade
+----------
+
+A second speed grade of the block serves a front end that samples at
+2.4 GS/s. Its ``clk`` runs at 1.2 GHz (0.833 ns) in mode ``func`` and at
+10 ns in mode ``shift``. The function is that of sections 1 to 10 cycle for
+cycle at every port, so one testbench with its cases serves both grades and
+the count words leave 9 cycles (7.5 ns) after their window's last pair.
+The ports keep their delays (360 ps in, 450 ps and 400 ps out), since the
+neighbours' own timing does not change, and the kit, layers, uncertainties,
+IR shares, Vt limits and scan rules are those of the 1.1 GHz grade, which
+stays the default build. The differences are listed below.
+
+================================  ==========================  ==============================
+Item                              1.1 GHz grade               1.2 GHz grade
+================================  ==========================  ==============================
+``clk`` in mode ``func``          0.909 ns                    0.833 ns
+Build                             ``make``                    ``make GRADE=1200``
+Build folder                      ``build/``                  ``build/grade_1200/``
+Sign-off configurations           ``corr_tile``,              ``corr_tile_1200``,
+                                  ``corr_top`` and ``_vt``    ``corr_top_1200`` and ``_vt``
+Top clock                         tree from the pin           placed trunk with taps
+                                                              (section 11.4)
+Memory clock buffers              beside the clock pin        where the grid feeds both
+                                                              rails
+M9 straps of the top              2.0 um at a 6 um pitch      4.0 um at a 10 um pitch
+Vt recovery of the tile           every logic cell a          the dump outputs' drivers
+                                  candidate                   kept (section 11.5)
+Power goal of the recovered top   none                        400 mW at SS
+================================  ==========================  ==============================
+
+The constraints of both modes take the mission period, and with it the
+bound on ``rst_n``, from ``CLK_PERIOD_PS``, which make and each sign-off
+configuration's modes set per grade.
+
+11.2 Budgets
+------------
+
+From the port registers' mean clock arrival, the outputs keep 833 - 450 -
+27 = 356 ps (``thr_``) and 833 - 400 - 27 = 406 ps (``cnt_``) at SS, and
+the inputs 833 - 360 - 27 = 446 ps less the capture registers' setup time.
+The registers on port paths must lie within 5% of the period of their mean
+arrival, 41.7 ps. The tile's own port budgets stay at 550 ps each way.
+
+The power goal of the recovered top is 400 mW at SS with the workload.
+Release 1.1's 356.7 mW, less its 2.4 mW of leakage and the 51 mW taken
+for the 17 SRAMs, scales with the clock to 331 mW, which gives 384 mW in
+all, and the rest is left for the clock trunk, repeaters and low-Vt
+leakage. The top's drop of 1.79% at the worst bump alignment scales to
+about 2.0% at 400 mW, the top's whole share, so the grade's M9 straps are
+wider.
+
+11.3 Outline
+------------
+
+Synthesized at 0.833 ns, the tile has 21,298 cells of 2,955.9 um2 (1.1 GHz:
+21,150 and 2,956.2 um2) and the top's own cells take 5,337 um2 with scan
+(5,313 um2), so both fit the outline of the 1.1 GHz grade at 58% and 54%
+(run 013). The grade keeps that outline, and integration has one footprint
+for both grades: the tile is 70.416 x 84.240 um (5,932 um2) and the die
+405.216 x 486.000 um (196,935 um2).
+
+11.4 Clock at the top
+---------------------
+
+The grade's top is clocked over a placed trunk (``flow/lib/clock_trunk.tcl``).
+BUFx16f buffers on the row grid carry ``clk`` from its west pin along the
+channel between array rows that is nearest the pin, and then as an H over
+the four column channels, with the same length and number of buffers to
+every column end. Taps hang from the trunk: one for each tile beside its
+clock pin, one for each column for the registers in its channel, one for
+each group of at most 400 registers outside the array, and one for the
+eight clock gates. The tree builder makes only the leaves below the taps.
+After the memories' own clock buffers are in, every branch is brought to
+the latest branch's mean register arrival at SS by delay buffers beside
+it, a tile counted at its clock pin plus its own tree delay from its slow
+view, and the tree's cells are then fixed in place. The port registers
+hang on the taps of their strips like any other register.
+
+The table gives the arrival at the top's 8,656 registers on the routed top
+(sign-off extraction), for the grade's stock tree (run 013) and its trunk
+(run 014).
+
+=============================================  =====================  =====================
+Figure                                         Stock tree (run 013)   Trunk (run 014)
+=============================================  =====================  =====================
+Insertion delay at SS, mean (ps)               528.4                  610.0
+Spread of the registers at SS (ps)             508.7 to 544.8         577.5 to 658.2
+Insertion delay at FF, mean (ps)               287.6                  351.6
+Spread of the registers at FF (ps)             277.1 to 312.9         332.4 to 386.2
+Port registers from their mean, SS / FF (ps)   11.8 / 23.4            19.7 / 22.4
+Tiles' clock pins at SS, mean (ps)             397.7                  470.2
+Memories ahead of their registers, FF (ps)     9.9 to 23.4            4.8 to 20.1
+=============================================  =====================  =====================
+
+Release 1.1's stock tree at 0.909 ns has an insertion delay of 518.7 ps
+and a skew of 81.9 ps at SS. The trunk is balanced on placement estimates
+and lifts every branch to the latest one, the far ends of the north and
+south strips, so its insertion delay is 82 ps higher than the stock tree's,
+and the routed feeds moved the taps apart by up to 61 ps. Both are open for
+the grade's closure.
+
+11.5 Tiles' clock offset
+------------------------
+
+The tile's registers sit behind its one clock pin, so their clock offset S
+from the top's registers moves slack between the heads' paths into the
+tiles and the tiles' dumps into the bank sums. Flat timing of the grade's
+closed levels (run 014) gives:
+
+==============================================  ===============  ===============
+Figure                                          SS               FF
+==============================================  ===============  ===============
+Tile input registers after the heads (ps)       6.9              -6.7
+Heads into the tiles, worst slack (ps)          +76.2 setup      +47.9 hold
+Tile dump registers after the bank sums (ps)    13.3             -6.3
+Dumps into the bank sums, worst slack (ps)      +11.9 setup      +22.6 hold
+Earliest tile input after the tile's mean (ps)                   2.4
+==============================================  ===============  ===============
+
+The tile's minimum input delay stays at 0 ps. The top's earliest data
+reaches the tiles' inputs only 2.4 ps after the tiles' input registers'
+mean clock at FF, which leaves no margin to raise it, so the tile keeps
+its hold delay cells on the west inputs. The dump side is the one that
+binds, and the tile's Vt recovery leaves the drivers of its dump outputs
+alone in this grade, since recovered they reached the bank sums 20 to
+50 ps later (run 013).
+
+11.6 RTL and outline freeze
+---------------------------
+
+The grade's RTL and outline are frozen after its first full pass (run 014).
+The RTL is that of the 1.1 GHz grade, unchanged since commit ``adf4072``,
+since no report of the trial or the full pass called for a change. The
+outline is that of section 11.3: the die is 405.216 x 486.000 um, an area
+of 196,935 um2, and the tile 70.416 x 84.240 um, 5,932 um2, measured in
+runs 013 and 014. From this freeze on, an RTL change for the grade needs a
+reason from a report, a review or a failing test, and either leaves the
+1.1 GHz grade's netlists unchanged or is carried through that grade too.
