@@ -113,118 +113,80 @@ reason = "the top's own scan flops replace the plain ones after the floorplan an
 # routed DEF, and make ir-alignments checks that they still match it.
 [power]
 sources.VDD = [
-    ["M9", 20.08, 25], ["M9", 26.08, 25], ["M9", 32.08, 25], ["M9", 20.08, 75],
-    ["M9", 26.08, 75], ["M9", 32.08, 75], ["M9", 20.08, 125], ["M9", 26.08, 125],
-    ["M9", 32.08, 125], ["M9", 20.08, 175], ["M9", 26.08, 175], ["M9", 32.08, 175],
-    ["M9", 20.08, 225], ["M9", 26.08, 225], ["M9", 32.08, 225], ["M9", 20.08, 275],
-    ["M9", 26.08, 275], ["M9", 32.08, 275], ["M9", 20.08, 325], ["M9", 26.08, 325],
-    ["M9", 32.08, 325], ["M9", 20.08, 375], ["M9", 26.08, 375], ["M9", 32.08, 375],
-    ["M9", 20.08, 425], ["M9", 26.08, 425], ["M9", 32.08, 425], ["M9", 20.08, 475],
-    ["M9", 26.08, 475], ["M9", 32.08, 475], ["M9", 68.08, 25], ["M9", 74.08, 25],
-    ["M9", 80.08, 25], ["M9", 68.08, 75], ["M9", 74.08, 75], ["M9", 80.08, 75],
-    ["M9", 68.08, 125], ["M9", 74.08, 125], ["M9", 80.08, 125], ["M9", 68.08, 175],
-    ["M9", 74.08, 175], ["M9", 80.08, 175], ["M9", 68.08, 225], ["M9", 74.08, 225],
-    ["M9", 80.08, 225], ["M9", 68.08, 275], ["M9", 74.08, 275], ["M9", 80.08, 275],
-    ["M9", 68.08, 325], ["M9", 74.08, 325], ["M9", 80.08, 325], ["M9", 68.08, 375],
-    ["M9", 74.08, 375], ["M9", 80.08, 375], ["M9", 68.08, 425], ["M9", 74.08, 425],
-    ["M9", 80.08, 425], ["M9", 68.08, 475], ["M9", 74.08, 475], ["M9", 80.08, 475],
-    ["M9", 116.08, 25], ["M9", 122.08, 25], ["M9", 128.08, 25], ["M9", 116.08, 75],
-    ["M9", 122.08, 75], ["M9", 128.08, 75], ["M9", 116.08, 125], ["M9", 122.08, 125],
-    ["M9", 128.08, 125], ["M9", 116.08, 175], ["M9", 122.08, 175], ["M9", 128.08, 175],
-    ["M9", 116.08, 225], ["M9", 122.08, 225], ["M9", 128.08, 225], ["M9", 116.08, 275],
-    ["M9", 122.08, 275], ["M9", 128.08, 275], ["M9", 116.08, 325], ["M9", 122.08, 325],
-    ["M9", 128.08, 325], ["M9", 116.08, 375], ["M9", 122.08, 375], ["M9", 128.08, 375],
-    ["M9", 116.08, 425], ["M9", 122.08, 425], ["M9", 128.08, 425], ["M9", 116.08, 475],
-    ["M9", 122.08, 475], ["M9", 128.08, 475], ["M9", 170.08, 25], ["M9", 176.08, 25],
-    ["M9", 182.08, 25], ["M9", 170.08, 75], ["M9", 176.08, 75], ["M9", 182.08, 75],
-    ["M9", 170.08, 125], ["M9", 176.08, 125], ["M9", 182.08, 125], ["M9", 170.08, 175],
-    ["M9", 176.08, 175], ["M9", 182.08, 175], ["M9", 170.08, 225], ["M9", 176.08, 225],
-    ["M9", 182.08, 225], ["M9", 170.08, 275], ["M9", 176.08, 275], ["M9", 182.08, 275],
-    ["M9", 170.08, 325], ["M9", 176.08, 325], ["M9", 182.08, 325], ["M9", 170.08, 375],
-    ["M9", 176.08, 375], ["M9", 182.08, 375], ["M9", 170.08, 425], ["M9", 176.08, 425],
-    ["M9", 182.08, 425], ["M9", 170.08, 475], ["M9", 176.08, 475], ["M9", 182.08, 475],
-    ["M9", 218.08, 25], ["M9", 224.08, 25], ["M9", 230.08, 25], ["M9", 218.08, 75],
-    ["M9", 224.08, 75], ["M9", 230.08, 75], ["M9", 218.08, 125], ["M9", 224.08, 125],
-    ["M9", 230.08, 125], ["M9", 218.08, 175], ["M9", 224.08, 175], ["M9", 230.08, 175],
-    ["M9", 218.08, 225], ["M9", 224.08, 225], ["M9", 230.08, 225], ["M9", 218.08, 275],
-    ["M9", 224.08, 275], ["M9", 230.08, 275], ["M9", 218.08, 325], ["M9", 224.08, 325],
-    ["M9", 230.08, 325], ["M9", 218.08, 375], ["M9", 224.08, 375], ["M9", 230.08, 375],
-    ["M9", 218.08, 425], ["M9", 224.08, 425], ["M9", 230.08, 425], ["M9", 218.08, 475],
-    ["M9", 224.08, 475], ["M9", 230.08, 475], ["M9", 266.08, 25], ["M9", 272.08, 25],
-    ["M9", 278.08, 25], ["M9", 266.08, 75], ["M9", 272.08, 75], ["M9", 278.08, 75],
-    ["M9", 266.08, 125], ["M9", 272.08, 125], ["M9", 278.08, 125], ["M9", 266.08, 175],
-    ["M9", 272.08, 175], ["M9", 278.08, 175], ["M9", 266.08, 225], ["M9", 272.08, 225],
-    ["M9", 278.08, 225], ["M9", 266.08, 275], ["M9", 272.08, 275], ["M9", 278.08, 275],
-    ["M9", 266.08, 325], ["M9", 272.08, 325], ["M9", 278.08, 325], ["M9", 266.08, 375],
-    ["M9", 272.08, 375], ["M9", 278.08, 375], ["M9", 266.08, 425], ["M9", 272.08, 425],
-    ["M9", 278.08, 425], ["M9", 266.08, 475], ["M9", 272.08, 475], ["M9", 278.08, 475],
-    ["M9", 320.08, 25], ["M9", 326.08, 25], ["M9", 332.08, 25], ["M9", 320.08, 75],
-    ["M9", 326.08, 75], ["M9", 332.08, 75], ["M9", 320.08, 125], ["M9", 326.08, 125],
-    ["M9", 332.08, 125], ["M9", 320.08, 175], ["M9", 326.08, 175], ["M9", 332.08, 175],
-    ["M9", 320.08, 225], ["M9", 326.08, 225], ["M9", 332.08, 225], ["M9", 320.08, 275],
-    ["M9", 326.08, 275], ["M9", 332.08, 275], ["M9", 320.08, 325], ["M9", 326.08, 325],
-    ["M9", 332.08, 325], ["M9", 320.08, 375], ["M9", 326.08, 375], ["M9", 332.08, 375],
-    ["M9", 320.08, 425], ["M9", 326.08, 425], ["M9", 332.08, 425], ["M9", 320.08, 475],
-    ["M9", 326.08, 475], ["M9", 332.08, 475], ["M9", 368.08, 25], ["M9", 374.08, 25],
-    ["M9", 380.08, 25], ["M9", 368.08, 75], ["M9", 374.08, 75], ["M9", 380.08, 75],
-    ["M9", 368.08, 125], ["M9", 374.08, 125], ["M9", 380.08, 125], ["M9", 368.08, 175],
-    ["M9", 374.08, 175], ["M9", 380.08, 175], ["M9", 368.08, 225], ["M9", 374.08, 225],
-    ["M9", 380.08, 225], ["M9", 368.08, 275], ["M9", 374.08, 275], ["M9", 380.08, 275],
-    ["M9", 368.08, 325], ["M9", 374.08, 325], ["M9", 380.08, 325], ["M9", 368.08, 375],
-    ["M9", 374.08, 375], ["M9", 380.08, 375], ["M9", 368.08, 425], ["M9", 374.08, 425],
-    ["M9", 380.08, 425], ["M9", 368.08, 475], ["M9", 374.08, 475], ["M9", 380.08, 475],
+    ["M9", 20.08, 25], ["M9", 30.08, 25], ["M9", 20.08, 75], ["M9", 30.08, 75],
+    ["M9", 20.08, 125], ["M9", 30.08, 125], ["M9", 20.08, 175], ["M9", 30.08, 175],
+    ["M9", 20.08, 225], ["M9", 30.08, 225], ["M9", 20.08, 275], ["M9", 30.08, 275],
+    ["M9", 20.08, 325], ["M9", 30.08, 325], ["M9", 20.08, 375], ["M9", 30.08, 375],
+    ["M9", 20.08, 425], ["M9", 30.08, 425], ["M9", 20.08, 475], ["M9", 30.08, 475],
+    ["M9", 70.08, 25], ["M9", 80.08, 25], ["M9", 70.08, 75], ["M9", 80.08, 75],
+    ["M9", 70.08, 125], ["M9", 80.08, 125], ["M9", 70.08, 175], ["M9", 80.08, 175],
+    ["M9", 70.08, 225], ["M9", 80.08, 225], ["M9", 70.08, 275], ["M9", 80.08, 275],
+    ["M9", 70.08, 325], ["M9", 80.08, 325], ["M9", 70.08, 375], ["M9", 80.08, 375],
+    ["M9", 70.08, 425], ["M9", 80.08, 425], ["M9", 70.08, 475], ["M9", 80.08, 475],
+    ["M9", 120.08, 25], ["M9", 130.08, 25], ["M9", 120.08, 75], ["M9", 130.08, 75],
+    ["M9", 120.08, 125], ["M9", 130.08, 125], ["M9", 120.08, 175], ["M9", 130.08, 175],
+    ["M9", 120.08, 225], ["M9", 130.08, 225], ["M9", 120.08, 275], ["M9", 130.08, 275],
+    ["M9", 120.08, 325], ["M9", 130.08, 325], ["M9", 120.08, 375], ["M9", 130.08, 375],
+    ["M9", 120.08, 425], ["M9", 130.08, 425], ["M9", 120.08, 475], ["M9", 130.08, 475],
+    ["M9", 170.08, 25], ["M9", 180.08, 25], ["M9", 170.08, 75], ["M9", 180.08, 75],
+    ["M9", 170.08, 125], ["M9", 180.08, 125], ["M9", 170.08, 175], ["M9", 180.08, 175],
+    ["M9", 170.08, 225], ["M9", 180.08, 225], ["M9", 170.08, 275], ["M9", 180.08, 275],
+    ["M9", 170.08, 325], ["M9", 180.08, 325], ["M9", 170.08, 375], ["M9", 180.08, 375],
+    ["M9", 170.08, 425], ["M9", 180.08, 425], ["M9", 170.08, 475], ["M9", 180.08, 475],
+    ["M9", 220.08, 25], ["M9", 230.08, 25], ["M9", 220.08, 75], ["M9", 230.08, 75],
+    ["M9", 220.08, 125], ["M9", 230.08, 125], ["M9", 220.08, 175], ["M9", 230.08, 175],
+    ["M9", 220.08, 225], ["M9", 230.08, 225], ["M9", 220.08, 275], ["M9", 230.08, 275],
+    ["M9", 220.08, 325], ["M9", 230.08, 325], ["M9", 220.08, 375], ["M9", 230.08, 375],
+    ["M9", 220.08, 425], ["M9", 230.08, 425], ["M9", 220.08, 475], ["M9", 230.08, 475],
+    ["M9", 270.08, 25], ["M9", 280.08, 25], ["M9", 270.08, 75], ["M9", 280.08, 75],
+    ["M9", 270.08, 125], ["M9", 280.08, 125], ["M9", 270.08, 175], ["M9", 280.08, 175],
+    ["M9", 270.08, 225], ["M9", 280.08, 225], ["M9", 270.08, 275], ["M9", 280.08, 275],
+    ["M9", 270.08, 325], ["M9", 280.08, 325], ["M9", 270.08, 375], ["M9", 280.08, 375],
+    ["M9", 270.08, 425], ["M9", 280.08, 425], ["M9", 270.08, 475], ["M9", 280.08, 475],
+    ["M9", 320.08, 25], ["M9", 330.08, 25], ["M9", 320.08, 75], ["M9", 330.08, 75],
+    ["M9", 320.08, 125], ["M9", 330.08, 125], ["M9", 320.08, 175], ["M9", 330.08, 175],
+    ["M9", 320.08, 225], ["M9", 330.08, 225], ["M9", 320.08, 275], ["M9", 330.08, 275],
+    ["M9", 320.08, 325], ["M9", 330.08, 325], ["M9", 320.08, 375], ["M9", 330.08, 375],
+    ["M9", 320.08, 425], ["M9", 330.08, 425], ["M9", 320.08, 475], ["M9", 330.08, 475],
+    ["M9", 370.08, 25], ["M9", 380.08, 25], ["M9", 370.08, 75], ["M9", 380.08, 75],
+    ["M9", 370.08, 125], ["M9", 380.08, 125], ["M9", 370.08, 175], ["M9", 380.08, 175],
+    ["M9", 370.08, 225], ["M9", 380.08, 225], ["M9", 370.08, 275], ["M9", 380.08, 275],
+    ["M9", 370.08, 325], ["M9", 380.08, 325], ["M9", 370.08, 375], ["M9", 380.08, 375],
+    ["M9", 370.08, 425], ["M9", 380.08, 425], ["M9", 370.08, 475], ["M9", 380.08, 475],
 ]
 sources.VSS = [
-    ["M9", 41.08, 50], ["M9", 47.08, 50], ["M9", 53.08, 50], ["M9", 41.08, 100],
-    ["M9", 47.08, 100], ["M9", 53.08, 100], ["M9", 41.08, 150], ["M9", 47.08, 150],
-    ["M9", 53.08, 150], ["M9", 41.08, 200], ["M9", 47.08, 200], ["M9", 53.08, 200],
-    ["M9", 41.08, 250], ["M9", 47.08, 250], ["M9", 53.08, 250], ["M9", 41.08, 300],
-    ["M9", 47.08, 300], ["M9", 53.08, 300], ["M9", 41.08, 350], ["M9", 47.08, 350],
-    ["M9", 53.08, 350], ["M9", 41.08, 400], ["M9", 47.08, 400], ["M9", 53.08, 400],
-    ["M9", 41.08, 450], ["M9", 47.08, 450], ["M9", 53.08, 450], ["M9", 95.08, 50],
-    ["M9", 101.08, 50], ["M9", 107.08, 50], ["M9", 95.08, 100], ["M9", 101.08, 100],
-    ["M9", 107.08, 100], ["M9", 95.08, 150], ["M9", 101.08, 150], ["M9", 107.08, 150],
-    ["M9", 95.08, 200], ["M9", 101.08, 200], ["M9", 107.08, 200], ["M9", 95.08, 250],
-    ["M9", 101.08, 250], ["M9", 107.08, 250], ["M9", 95.08, 300], ["M9", 101.08, 300],
-    ["M9", 107.08, 300], ["M9", 95.08, 350], ["M9", 101.08, 350], ["M9", 107.08, 350],
-    ["M9", 95.08, 400], ["M9", 101.08, 400], ["M9", 107.08, 400], ["M9", 95.08, 450],
-    ["M9", 101.08, 450], ["M9", 107.08, 450], ["M9", 143.08, 50], ["M9", 149.08, 50],
-    ["M9", 155.08, 50], ["M9", 143.08, 100], ["M9", 149.08, 100], ["M9", 155.08, 100],
-    ["M9", 143.08, 150], ["M9", 149.08, 150], ["M9", 155.08, 150], ["M9", 143.08, 200],
-    ["M9", 149.08, 200], ["M9", 155.08, 200], ["M9", 143.08, 250], ["M9", 149.08, 250],
-    ["M9", 155.08, 250], ["M9", 143.08, 300], ["M9", 149.08, 300], ["M9", 155.08, 300],
-    ["M9", 143.08, 350], ["M9", 149.08, 350], ["M9", 155.08, 350], ["M9", 143.08, 400],
-    ["M9", 149.08, 400], ["M9", 155.08, 400], ["M9", 143.08, 450], ["M9", 149.08, 450],
-    ["M9", 155.08, 450], ["M9", 191.08, 50], ["M9", 197.08, 50], ["M9", 203.08, 50],
-    ["M9", 191.08, 100], ["M9", 197.08, 100], ["M9", 203.08, 100], ["M9", 191.08, 150],
-    ["M9", 197.08, 150], ["M9", 203.08, 150], ["M9", 191.08, 200], ["M9", 197.08, 200],
-    ["M9", 203.08, 200], ["M9", 191.08, 250], ["M9", 197.08, 250], ["M9", 203.08, 250],
-    ["M9", 191.08, 300], ["M9", 197.08, 300], ["M9", 203.08, 300], ["M9", 191.08, 350],
-    ["M9", 197.08, 350], ["M9", 203.08, 350], ["M9", 191.08, 400], ["M9", 197.08, 400],
-    ["M9", 203.08, 400], ["M9", 191.08, 450], ["M9", 197.08, 450], ["M9", 203.08, 450],
-    ["M9", 245.08, 50], ["M9", 251.08, 50], ["M9", 257.08, 50], ["M9", 245.08, 100],
-    ["M9", 251.08, 100], ["M9", 257.08, 100], ["M9", 245.08, 150], ["M9", 251.08, 150],
-    ["M9", 257.08, 150], ["M9", 245.08, 200], ["M9", 251.08, 200], ["M9", 257.08, 200],
-    ["M9", 245.08, 250], ["M9", 251.08, 250], ["M9", 257.08, 250], ["M9", 245.08, 300],
-    ["M9", 251.08, 300], ["M9", 257.08, 300], ["M9", 245.08, 350], ["M9", 251.08, 350],
-    ["M9", 257.08, 350], ["M9", 245.08, 400], ["M9", 251.08, 400], ["M9", 257.08, 400],
-    ["M9", 245.08, 450], ["M9", 251.08, 450], ["M9", 257.08, 450], ["M9", 293.08, 50],
-    ["M9", 299.08, 50], ["M9", 305.08, 50], ["M9", 293.08, 100], ["M9", 299.08, 100],
-    ["M9", 305.08, 100], ["M9", 293.08, 150], ["M9", 299.08, 150], ["M9", 305.08, 150],
-    ["M9", 293.08, 200], ["M9", 299.08, 200], ["M9", 305.08, 200], ["M9", 293.08, 250],
-    ["M9", 299.08, 250], ["M9", 305.08, 250], ["M9", 293.08, 300], ["M9", 299.08, 300],
-    ["M9", 305.08, 300], ["M9", 293.08, 350], ["M9", 299.08, 350], ["M9", 305.08, 350],
-    ["M9", 293.08, 400], ["M9", 299.08, 400], ["M9", 305.08, 400], ["M9", 293.08, 450],
-    ["M9", 299.08, 450], ["M9", 305.08, 450], ["M9", 341.08, 50], ["M9", 347.08, 50],
-    ["M9", 353.08, 50], ["M9", 341.08, 100], ["M9", 347.08, 100], ["M9", 353.08, 100],
-    ["M9", 341.08, 150], ["M9", 347.08, 150], ["M9", 353.08, 150], ["M9", 341.08, 200],
-    ["M9", 347.08, 200], ["M9", 353.08, 200], ["M9", 341.08, 250], ["M9", 347.08, 250],
-    ["M9", 353.08, 250], ["M9", 341.08, 300], ["M9", 347.08, 300], ["M9", 353.08, 300],
-    ["M9", 341.08, 350], ["M9", 347.08, 350], ["M9", 353.08, 350], ["M9", 341.08, 400],
-    ["M9", 347.08, 400], ["M9", 353.08, 400], ["M9", 341.08, 450], ["M9", 347.08, 450],
-    ["M9", 353.08, 450], ["M9", 395.08, 50], ["M9", 401.08, 50], ["M9", 395.08, 100],
-    ["M9", 401.08, 100], ["M9", 395.08, 150], ["M9", 401.08, 150], ["M9", 395.08, 200],
-    ["M9", 401.08, 200], ["M9", 395.08, 250], ["M9", 401.08, 250], ["M9", 395.08, 300],
-    ["M9", 401.08, 300], ["M9", 395.08, 350], ["M9", 401.08, 350], ["M9", 395.08, 400],
-    ["M9", 401.08, 400], ["M9", 395.08, 450], ["M9", 401.08, 450],
+    ["M9", 45.08, 50], ["M9", 55.08, 50], ["M9", 45.08, 100], ["M9", 55.08, 100],
+    ["M9", 45.08, 150], ["M9", 55.08, 150], ["M9", 45.08, 200], ["M9", 55.08, 200],
+    ["M9", 45.08, 250], ["M9", 55.08, 250], ["M9", 45.08, 300], ["M9", 55.08, 300],
+    ["M9", 45.08, 350], ["M9", 55.08, 350], ["M9", 45.08, 400], ["M9", 55.08, 400],
+    ["M9", 45.08, 450], ["M9", 55.08, 450], ["M9", 95.08, 50], ["M9", 105.08, 50],
+    ["M9", 95.08, 100], ["M9", 105.08, 100], ["M9", 95.08, 150], ["M9", 105.08, 150],
+    ["M9", 95.08, 200], ["M9", 105.08, 200], ["M9", 95.08, 250], ["M9", 105.08, 250],
+    ["M9", 95.08, 300], ["M9", 105.08, 300], ["M9", 95.08, 350], ["M9", 105.08, 350],
+    ["M9", 95.08, 400], ["M9", 105.08, 400], ["M9", 95.08, 450], ["M9", 105.08, 450],
+    ["M9", 145.08, 50], ["M9", 155.08, 50], ["M9", 145.08, 100], ["M9", 155.08, 100],
+    ["M9", 145.08, 150], ["M9", 155.08, 150], ["M9", 145.08, 200], ["M9", 155.08, 200],
+    ["M9", 145.08, 250], ["M9", 155.08, 250], ["M9", 145.08, 300], ["M9", 155.08, 300],
+    ["M9", 145.08, 350], ["M9", 155.08, 350], ["M9", 145.08, 400], ["M9", 155.08, 400],
+    ["M9", 145.08, 450], ["M9", 155.08, 450], ["M9", 195.08, 50], ["M9", 205.08, 50],
+    ["M9", 195.08, 100], ["M9", 205.08, 100], ["M9", 195.08, 150], ["M9", 205.08, 150],
+    ["M9", 195.08, 200], ["M9", 205.08, 200], ["M9", 195.08, 250], ["M9", 205.08, 250],
+    ["M9", 195.08, 300], ["M9", 205.08, 300], ["M9", 195.08, 350], ["M9", 205.08, 350],
+    ["M9", 195.08, 400], ["M9", 205.08, 400], ["M9", 195.08, 450], ["M9", 205.08, 450],
+    ["M9", 245.08, 50], ["M9", 255.08, 50], ["M9", 245.08, 100], ["M9", 255.08, 100],
+    ["M9", 245.08, 150], ["M9", 255.08, 150], ["M9", 245.08, 200], ["M9", 255.08, 200],
+    ["M9", 245.08, 250], ["M9", 255.08, 250], ["M9", 245.08, 300], ["M9", 255.08, 300],
+    ["M9", 245.08, 350], ["M9", 255.08, 350], ["M9", 245.08, 400], ["M9", 255.08, 400],
+    ["M9", 245.08, 450], ["M9", 255.08, 450], ["M9", 295.08, 50], ["M9", 305.08, 50],
+    ["M9", 295.08, 100], ["M9", 305.08, 100], ["M9", 295.08, 150], ["M9", 305.08, 150],
+    ["M9", 295.08, 200], ["M9", 305.08, 200], ["M9", 295.08, 250], ["M9", 305.08, 250],
+    ["M9", 295.08, 300], ["M9", 305.08, 300], ["M9", 295.08, 350], ["M9", 305.08, 350],
+    ["M9", 295.08, 400], ["M9", 305.08, 400], ["M9", 295.08, 450], ["M9", 305.08, 450],
+    ["M9", 345.08, 50], ["M9", 355.08, 50], ["M9", 345.08, 100], ["M9", 355.08, 100],
+    ["M9", 345.08, 150], ["M9", 355.08, 150], ["M9", 345.08, 200], ["M9", 355.08, 200],
+    ["M9", 345.08, 250], ["M9", 355.08, 250], ["M9", 345.08, 300], ["M9", 355.08, 300],
+    ["M9", 345.08, 350], ["M9", 355.08, 350], ["M9", 345.08, 400], ["M9", 355.08, 400],
+    ["M9", 345.08, 450], ["M9", 355.08, 450], ["M9", 395.08, 50], ["M9", 395.08, 100],
+    ["M9", 395.08, 150], ["M9", 395.08, 200], ["M9", 395.08, 250], ["M9", 395.08, 300],
+    ["M9", 395.08, 350], ["M9", 395.08, 400], ["M9", 395.08, 450],
 ]
