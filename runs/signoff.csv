@@ -14,6 +14,36 @@ corr_tile,setup_slack_ns,0.038699
 corr_tile,synth_cells,21150
 corr_tile,timed_endpoints,13444
 corr_tile,wire_length_um,117222
+corr_tile_1200,bench_count_words_per_kcycle,1000
+corr_tile_1200,bench_cycles,11549
+corr_tile_1200,bench_latency_cycles,9
+corr_tile_1200,cell_area_um2,3362.79
+corr_tile_1200,core_area_um2,5765.98
+corr_tile_1200,die_area_um2,5931.84
+corr_tile_1200,excepted_endpoints,0
+corr_tile_1200,exceptions,2
+corr_tile_1200,hold_slack_ns,0.013328
+corr_tile_1200,period_ns,0.833
+corr_tile_1200,power_mw,12.0356
+corr_tile_1200,setup_slack_ns,0.031345
+corr_tile_1200,synth_cells,21298
+corr_tile_1200,timed_endpoints,13444
+corr_tile_1200,wire_length_um,111802
+corr_tile_1200_vt,bench_count_words_per_kcycle,1000
+corr_tile_1200_vt,bench_cycles,11549
+corr_tile_1200_vt,bench_latency_cycles,9
+corr_tile_1200_vt,cell_area_um2,3362.79
+corr_tile_1200_vt,core_area_um2,5765.98
+corr_tile_1200_vt,die_area_um2,5931.84
+corr_tile_1200_vt,excepted_endpoints,0
+corr_tile_1200_vt,exceptions,2
+corr_tile_1200_vt,hold_slack_ns,0.013328
+corr_tile_1200_vt,period_ns,0.833
+corr_tile_1200_vt,power_mw,11.5379
+corr_tile_1200_vt,setup_slack_ns,0.020026
+corr_tile_1200_vt,synth_cells,21298
+corr_tile_1200_vt,timed_endpoints,13444
+corr_tile_1200_vt,wire_length_um,111802
 corr_tile_vt,bench_count_words_per_kcycle,1000
 corr_tile_vt,bench_cycles,11549
 corr_tile_vt,bench_latency_cycles,9
@@ -45,6 +75,38 @@ corr_top,setup_slack_ns,0.016712
 corr_top,synth_cells,32232
 corr_top,timed_endpoints,43968
 corr_top,wire_length_um,1.06323e+06
+corr_top_1200,bench_count_words_per_kcycle,1000
+corr_top_1200,bench_cycles,11549
+corr_top_1200,bench_latency_cycles,9
+corr_top_1200,cell_area_um2,7682.86
+corr_top_1200,core_area_um2,195015
+corr_top_1200,die_area_um2,196935
+corr_top_1200,excepted_endpoints,300
+corr_top_1200,exceptions,8
+corr_top_1200,hold_slack_ns,0.012613
+corr_top_1200,max_delays_ns,0.833
+corr_top_1200,period_ns,0.833
+corr_top_1200,power_mw,404.247
+corr_top_1200,setup_slack_ns,0.007975
+corr_top_1200,synth_cells,32445
+corr_top_1200,timed_endpoints,43968
+corr_top_1200,wire_length_um,1.10066e+06
+corr_top_1200_vt,bench_count_words_per_kcycle,1000
+corr_top_1200_vt,bench_cycles,11549
+corr_top_1200_vt,bench_latency_cycles,9
+corr_top_1200_vt,cell_area_um2,7682.86
+corr_top_1200_vt,core_area_um2,195015
+corr_top_1200_vt,die_area_um2,196935
+corr_top_1200_vt,excepted_endpoints,300
+corr_top_1200_vt,exceptions,8
+corr_top_1200_vt,hold_slack_ns,0.012613
+corr_top_1200_vt,max_delays_ns,0.833
+corr_top_1200_vt,period_ns,0.833
+corr_top_1200_vt,power_mw,394.175
+corr_top_1200_vt,setup_slack_ns,0.009901
+corr_top_1200_vt,synth_cells,32445
+corr_top_1200_vt,timed_endpoints,43968
+corr_top_1200_vt,wire_length_um,1.10066e+06
 corr_top_vt,bench_count_words_per_kcycle,1000
 corr_top_vt,bench_cycles,11549
 corr_top_vt,bench_latency_cycles,9

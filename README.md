@@ -12,7 +12,9 @@ two thresholds of each of its 128 quantizers. It is a hard macro on ASAP7
 clocked at 1.1 GHz, built as sixteen copies of one hardened tile
 (`corr_tile`) under a top level (`corr_top`) that holds the capture and
 distribution of the 512 sample bits, the quantizer counters, the servo, 16
-sum banks, the configuration decoder and the east output.
+sum banks, the configuration decoder and the east output. A second speed
+grade of the same block, at 1.2 GHz, is on its way (section 1.2 GHz speed
+grade below).
 
 ![Release 1.1: the recovered top, routed, with its sixteen tiles](doc/images/corr_top_recovered.png)
 
@@ -73,6 +75,77 @@ constraint, flow script or configuration.
 Release 1.0 is commit `9c28212` and stays buildable from it; run 009
 (`runs/009-release.rst`) is its release run, with both recovered levels
 SIGNOFF PASS under the release bars.
+
+## 1.2 GHz speed grade
+
+A second speed grade runs `clk` at 1.2 GHz (0.833 ns) for a front end that
+samples at 2.4 GS/s, with the same function cycle for cycle, the same
+bench and cases, the same port delays and every other limit of the 1.1 GHz
+grade (specification, section 11). `make GRADE=1200` builds it in
+`build/grade_1200` and runs its own sign-off configurations
+(`signoff/corr_tile_1200.toml`, `corr_top_1200.toml` and their `_vt`
+recovered ones). Release 1.1 stays the signed-off release and the default
+build, and its layouts, rebuilt after the grade's changes, equal run 012's
+byte for byte.
+
+The grade has reached its first full pass (run 014, commit `94f0b97`,
+records `runs/013-grade-1200-trial.rst` and
+`runs/014-grade-1200-first-pass.rst`), and its RTL (that of release 1.1)
+and its outline (that of release 1.1) are frozen. Its closure, Vt recovery
+under the release bars, hand-off and release are the next work.
+
+The table gives the grade's figures against its targets, from run 014
+at commit `94f0b97` (recovered levels unless a row says otherwise).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Placed timing at SS, before routing | within 5% of the period (-42 ps) | tile +43.6 ps, top +28.4 ps | runs 013, 014 |
+| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +20.0 ps, top +9.9 ps; flat -49.2 ps (open) | run 014 |
+| Hold at SS and FF | slack >= 0 | tile +13.3 ps, top +12.6 ps, flat +12.6 ps (FF) | run 014 |
+| Port-register skew at SS | within 41.7 ps of the mean | 20.3 ps (`u_east.cnt_data[3]`) | run 014, sign-off `clocks` |
+| Latency and count words | <= 11 cycles, >= 1,000 per 1,000 cycles | 9 cycles, 1,000 | bench `workload` at 0.833 ns, run 014 |
+| Outline | that of the 1.1 GHz grade | tile 70.416 x 84.240 um, top 405.216 x 486.000 um | runs 013, 014 |
+| Static IR drop at SS | tile 1.0%, top 2.0% at four bump alignments | tile 0.46%; top 1.48% at the nominal alignment, 1.78% at the worst of the four | run 014 |
+| Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 11.6% / 69.2%, top 4.1% / 93.1% (closed: 22.2% / 52.5%, 15.8% / 72.9%) | run 014 |
+| TT leakage of own cells | recorded | tile 28.7 uW (closed 45.2), top 38.5 uW (closed 113.2) | run 014 |
+| Power at SS, workload | top <= 400 mW (goal) | top 394.2 mW, tile 11.54 mW | run 014 |
+| Hold-repair cells | top <= 4,500, tile <= 300 | top 4,055, tile 313 (open) | run 014 |
+| Sign-off | SIGNOFF PASS at both levels, release bars | see below; the release bars were not run | run 014 |
+
+Sign-off runs of run 014, each with its own output folder:
+
+* `corr_tile_1200` and `corr_tile_1200_vt`: SIGNOFF PASS (26 and 27
+  passed), whole runs.
+* `corr_top_1200_vt`: 29 checks passed, DRC among them, and the `ir`
+  check failed at once because the configuration still held the feed
+  points of the 1.1 GHz grade's M9 straps; with the points written from
+  the grade's layout it passed in a run of its own (1.48% on VDD, 1.42% on VSS).
+* `corr_top_1200`: every check but `drc` passed (28, SIGNOFF PARTIAL). Its `drc` was left
+  out, since a first attempt at both tops' whole runs side by side ran out
+  of memory, and the recovered top, whose wires and cells' footprints are
+  the closed top's, passed it.
+
+Open for the grade (`signoff/pending`, `runs/014-grade-1200-first-pass.rst`):
+
+* Flat timing fails at SS inside the tiles' accumulators (-17.4 ps closed,
+  -49.2 ps recovered), where the project's timer adds a term for inputs
+  that switch at once that the sign-off timer lacks; the tile alone signs
+  off with +31.3 and +20.0 ps.
+* The tile has 313 hold-repair cells against its bound of 300. The top's
+  earliest data reaches the tiles' inputs only 2.4 ps after their
+  registers' mean clock at FF, so the tile's minimum input delay could not
+  be raised from 0 ps to remove those on its west inputs.
+* The top's clock trunk has an insertion delay of 610.0 ps at SS and
+  spreads the top's registers over 80.7 ps, against 528.4 ps and 36.1 ps
+  for the stock tree (release 1.1: 518.7 ps, skew 81.9 ps).
+* The memories are clocked 4.8 to 20.1 ps ahead of their registers at FF,
+  less than release 1.1's 13.7 to 34.2 ps, and the bank reads keep
+  +21.5 ps of setup in the flow.
+* The grade's recovered levels were not run under the release bars, and
+  its hand-off views were not written.
+
+The grade's closed top, routed in run 014, is drawn in
+`doc/images/corr_top_1200_routed.png`.
 
 ## Status
 
@@ -157,8 +230,15 @@ the bench cases, runs the sign-off command's lock, design, bench and mutant
 checks at both levels, takes the tile through global placement with checks
 for unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, proves that netlist equal to the RTL, runs the early sign-off of
-both levels, holds the placed levels to the floorplan and scan targets, and
-runs the self-test of the hold-repair count. It takes about 20 minutes.
+both levels, holds the placed levels to the floorplan and scan targets,
+runs the self-test of the hold-repair count, and takes the 1.2 GHz grade's
+tile through placement with its early sign-off. It takes about 16 to 20
+minutes. The grade's top is left out of CI to keep it near 20 minutes.
+
+Every target builds the 1.1 GHz grade in `build/`, and with `GRADE=1200`
+the 1.2 GHz grade in `build/grade_1200` with its own configurations
+(`make GRADE=1200 path-classes` gives the worst slack of each class of
+path by stage).
 
 `make signoff` is the release flow. It rebuilds both levels from their
 sources to GDS, applies the threshold-voltage recovery to each closed level
