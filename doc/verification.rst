@@ -20,7 +20,10 @@ draws mutants.
 ============
 
 The bench has eight runs, one for each case, which the sign-off command runs
-together in about 15 s of simulation. The table lists what each one shows.
+together in about 15 s of simulation. It takes the clock period from the
+design file of the configuration, so the same runs check both speed
+grades, at 0.909 ns and at 0.833 ns, and the 1.2 GHz grade's workload
+gives that grade's power activity. The table lists what each run shows.
 
 =================  ======  =====================================================================
 Case               Cycles  What it shows
