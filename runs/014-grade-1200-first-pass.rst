@@ -26,6 +26,22 @@ out of memory and killed a 16 GB and then a 13 GB process of the two runs
 alone with three checks at a time, and the closed top afterwards without
 its ``drc`` check (section 4).
 
+A fresh clone of commit ``b9e54ca`` with an empty build folder then ran
+``make GRADE=1200 THREADS=8 top-finish eco-tile eco-top`` (9 min 19 s,
+status 0) and gave the same files as the layouts that were signed off:
+
+============================================  ==================================
+File under ``build/grade_1200``               MD5
+============================================  ==================================
+``corr_tile/6_final.def``                     ``a05d39a6040f99afef306dcc2997c0c8``
+``corr_tile/6_final.gds``                     ``02199de0e1bfe6b13f3571f4aef6ced9``
+``corr_top/6_final.def``                      ``c05186c838389d3c7807ffbbfd1495be``
+``corr_top/6_final.gds``                      ``2b40bee86244c331ba1db4e3c5f7704b``
+``eco/corr_tile/6_final.def``                 ``580be71b889098eff033fb7900b16509``
+``eco/corr_top/6_final.def``                  ``feeb5bbff5c1ac93c9364bb1277b8330``
+``eco/corr_top/6_final.gds``                  ``5a3b4b8eaa3bdb067f1e8b000713d0f3``
+============================================  ==================================
+
 2. Layout
 =========
 

@@ -91,8 +91,10 @@ byte for byte.
 The grade has reached its first full pass (run 014, commit `94f0b97`,
 records `runs/013-grade-1200-trial.rst` and
 `runs/014-grade-1200-first-pass.rst`), and its RTL (that of release 1.1)
-and its outline (that of release 1.1) are frozen. Its closure, Vt recovery
-under the release bars, hand-off and release are the next work.
+and its outline (that of release 1.1) are frozen. A fresh clone of commit
+`b9e54ca` rebuilt both levels of the grade to GDS, closed and recovered,
+byte for byte as signed off. Its closure, Vt recovery under the release
+bars, hand-off and release are the next work.
 
 The table gives the grade's figures against its targets, from run 014
 at commit `94f0b97` (recovered levels unless a row says otherwise).
