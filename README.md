@@ -151,6 +151,9 @@ The grade's closed top, routed in run 014, is drawn in
 
 ## Status
 
+The lists below are those of release 1.1, the 1.1 GHz grade; the 1.2 GHz
+grade's closed and open items are given in its own section above.
+
 Closed:
 
 * The recovered design of release 1.1 is signed off at both levels, run
