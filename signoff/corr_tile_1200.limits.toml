@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the grade's freeze: that of the 1.1 GHz grade, 58% utilization at 1.2:1 (70.416 x 84.240 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5932

@@ -69,3 +69,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline at the grade's freeze: that of the 1.1 GHz grade, 54% utilization at 1.2:1 (405.216 x 486.000 um)
+[[goal]]
+figure = "die_area_um2"
+max = 196935
