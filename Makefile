@@ -811,6 +811,41 @@ path-classes:
 	    done; \
 	done
 
+# ----------------------------------------------------------------------------
+# Clock window of the accumulator carry
+# ----------------------------------------------------------------------------
+# The carry path into one pre-accumulator, timed by the flow's timer in the
+# recovered tile alone (no source latency, the flat layout's early and late
+# arrival at tile 0's clock pin, then one value for both) and flat (as
+# signed off, then with scan_en left free). The arrivals are those of run
+# 014's flat session at SS.
+WINDOW_DIR      := $(OWN_DIR)/clock_window
+WINDOW_EARLY_PS ?= 413.8
+WINDOW_LATE_PS  ?= 474.1
+WINDOW_MID_PS   := $(shell awk "BEGIN { printf \"%.2f\", ($(WINDOW_EARLY_PS) + $(WINDOW_LATE_PS)) / 2 }")
+WINDOW_START    ?= row_q[41]$$_DFF_P_/CLK
+WINDOW_END      ?= g_row[5].g_column[5].u_cell.acc_re[10]$$_DFF_P_/D
+
+# window_session NAME,LEVEL,EARLY,LATE,FREE_SCAN_EN
+window_session = mkdir -p $(WINDOW_DIR)/$(1) && WINDOW_LEVEL=$(2) WINDOW_EARLY_PS=$(3) WINDOW_LATE_PS=$(4) \
+    WINDOW_FREE_SCAN_EN=$(5) WINDOW_STARTPOINT='$(WINDOW_START)' WINDOW_ENDPOINT='$(WINDOW_END)' \
+    WINDOW_TILE_NETLIST=$(TILE_NETLIST) WINDOW_TILE_SPEF=$(call tile_spef,SS) \
+    WINDOW_TOP_NETLIST=$(TOP_NETLIST) WINDOW_TOP_SPEF=$(call top_spef,SS) WINDOW_REPORT_DIR=$(WINDOW_DIR)/$(1) \
+    $(call run_timer,scripts/clock_window.tcl,$(WINDOW_DIR)/$(1)/window.log)
+
+.PHONY: clock-window
+clock-window: $(TOP_NETLIST)
+	@rm -rf $(WINDOW_DIR)
+	@failed=0; \
+	for session in "alone tile" "window tile $(WINDOW_EARLY_PS) $(WINDOW_LATE_PS)" \
+	        "single tile $(WINDOW_MID_PS) $(WINDOW_MID_PS)" "flat flat" "flat_free flat"; do \
+	    set -- $$session; \
+	    echo "---- $$1"; \
+	    free=$$(test $$1 = flat_free && echo 1 || echo 0); \
+	    $(call window_session,$$1,$$2,$${3:-},$${4:-},$$free) || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
