@@ -41,18 +41,20 @@ ifeq ($(GRADE),1200)
 ECO_TILE_KEEP_OUTPUTS ?= dump_re* dump_im*
 endif
 ECO_TILE_KEEP_OUTPUTS ?=
+ECO_TILE_KEEP_PINS    ?=
 
 ECO_TILE_EXT := $(ECO_TILE_DIR)/ext
 ECO_TOP_EXT  := $(ECO_TOP_DIR)/ext
 
-# eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS,SETUP_MARGIN,KEEP_OUTPUTS
+# eco_level LEVEL,DEF,SPEF_DIR,OUT,TILE_VIEWS,SETUP_MARGIN,KEEP_OUTPUTS,KEEP_PINS
 eco_level = mkdir -p $(4) && \
     ECO_LEVEL=$(1) ECO_DEF=$(2) ECO_SPEF_DIR=$(3) ECO_OUT=$(4) ECO_TILE_VIEWS=$(5) ECO_KEEP_OUTPUTS="$(7)" \
+    ECO_KEEP_PINS='$(8)' \
     ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SLACK_FLOOR=$(ECO_SLACK_FLOOR) \
     $(call run_pnr,eco/vt_recover.tcl,$(4)/vt_recover.log)
 
-$(call stamp,$(ECO_TILE_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_TILE_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR) $(ECO_TILE_KEEP_OUTPUTS))
+$(call stamp,$(ECO_TILE_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_TILE_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR) $(ECO_TILE_KEEP_OUTPUTS) $(ECO_TILE_KEEP_PINS))
 $(call stamp,$(ECO_TOP_DIR)/eco.md5,eco/vt_recover.tcl eco/eco.mk,$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLACK_FLOOR))
 
 # ----------------------------------------------------------------------------
@@ -63,7 +65,7 @@ $(ECO_TILE_EXT)/report.json: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
 	    || { cat $(ECO_TILE_DIR)/ext.log; false; }
 
 $(ECO_TILE_DIR)/6_final.def: $(ECO_TILE_DIR)/eco.md5 $(TILE_DIR)/6_final.def $(ECO_TILE_EXT)/report.json
-	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(ECO_TILE_EXT)/parasitics,$(ECO_TILE_DIR),,$(ECO_TILE_SETUP_MARGIN),$(ECO_TILE_KEEP_OUTPUTS))
+	$(call eco_level,$(TILE),$(TILE_DIR)/6_final.def,$(ECO_TILE_EXT)/parasitics,$(ECO_TILE_DIR),,$(ECO_TILE_SETUP_MARGIN),$(ECO_TILE_KEEP_OUTPUTS),$(ECO_TILE_KEEP_PINS))
 
 $(ECO_TILE_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

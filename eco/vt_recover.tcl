@@ -21,6 +21,8 @@
 #                     at SS and FF
 #   ECO_SLACK_FLOOR   cells whose worst setup slack at SS is below this (ps)
 #                     are not tried
+#   ECO_KEEP_OUTPUTS  output ports whose fan-in keeps its flavour
+#   ECO_KEEP_PINS     pins whose fan-in keeps its flavour
 #
 # Mode shift is not loaded here: its paths have at least 850 ps of setup
 # slack, and a slower data cell only adds hold slack. The sign-off run of
@@ -143,6 +145,18 @@ if {$kept_outputs ne ""} {
     }
 }
 
+# Cells in the fan-in of the pins listed in ECO_KEEP_PINS keep theirs too.
+set kept_pins [expr {[info exists ::env(ECO_KEEP_PINS)] ? $::env(ECO_KEEP_PINS) : ""}]
+if {$kept_pins ne ""} {
+    set pins [get_pins -quiet $kept_pins]
+    if {![llength $pins]} {
+        error "vt_recover: no pin matches ECO_KEEP_PINS ($kept_pins)"
+    }
+    foreach cell [get_fanin -to $pins -only_cells] {
+        dict set kept [get_full_name $cell] 1
+    }
+}
+
 set block [ord::get_db_block]
 set candidates {}
 set skipped_clock 0
@@ -182,8 +196,8 @@ foreach inst [$block getInsts] {
 }
 set candidates [lsort -real -decreasing -index 2 $candidates]
 note "candidates: [llength $candidates] SLVT and LVT cells; left alone: $skipped_clock on clock nets, $skipped_seq sequential"
-if {$kept_outputs ne ""} {
-    note "kept for the outputs $kept_outputs: $skipped_kept cells"
+if {$kept_outputs ne "" || $kept_pins ne ""} {
+    note "kept for the outputs $kept_outputs and the pins $kept_pins: $skipped_kept cells"
 }
 
 # ----------------------------------------------------------------------------
