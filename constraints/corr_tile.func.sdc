@@ -49,11 +49,11 @@ set_input_delay {*}$outside -max 550 $south_inputs
 # Earliest inputs by group
 # In the 1.2 GHz grade the top's trunk clocks the tiles ahead of the heads,
 # so each group's minimum delay is its earliest arrival over the sixteen
-# tiles at FF, less 10 ps (specification, section 11.5). fold is tied at the
+# tiles at FF, less 5 ps (specification, section 11.5). fold is tied at the
 # top and keeps 0 ps.
 set earliest_input [dict get {
     909 {rst_n 0  fold 0 row_smp 0  col_smp 0 scan 0}
-    833 {rst_n 14 fold 0 row_smp 12 col_smp 6 scan 0}
+    833 {rst_n 19 fold 0 row_smp 17 col_smp 11 scan 0}
 } $::env(CLK_PERIOD_PS)]
 set_input_delay {*}$outside -min [dict get $earliest_input rst_n]   [get_ports rst_n]
 set_input_delay {*}$outside -min [dict get $earliest_input fold]    [get_ports fold]
