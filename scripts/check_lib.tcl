@@ -44,6 +44,35 @@ proc require_files {args} {
 }
 
 # ----------------------------------------------------------------------------
+# Output to a file
+# ----------------------------------------------------------------------------
+# OpenSTA has no tee, so the same scripts run in it with this one, which
+# takes -quiet, -file and -append as OpenROAD's does.
+if {![llength [info commands tee]]} {
+    proc tee {args} {
+        set quiet [expr {"-quiet" in $args}]
+        set append [expr {"-append" in $args}]
+        set at [lsearch -exact $args -file]
+        if {$at < 0 || $at + 2 >= [llength $args]} {
+            error "tee: -file FILE COMMAND wanted, not $args"
+        }
+        set path [lindex $args $at+1]
+
+        sta::redirect_string_begin
+        catch {uplevel 1 [lindex $args end]} outcome options
+        set text [sta::redirect_string_end]
+
+        set handle [open $path [expr {$append ? "a" : "w"}]]
+        puts -nonewline $handle $text
+        close $handle
+        if {!$quiet} {
+            puts -nonewline $text
+        }
+        return -options $options $outcome
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Kit and macro views of one corner
 # ----------------------------------------------------------------------------
 # The SRAMs have one typical view, which stands for every corner.
@@ -83,10 +112,11 @@ proc read_mode_sdc {sdc log} {
 
 # The timer tells of odd SPEF nets at its first delay calculation. One
 # untimed search before the SDC keeps those notes apart from its messages.
+# OpenROAD starts a warning with [WARNING and OpenSTA with Warning.
 proc parasitics_notes {log} {
     tee -quiet -file $log {report_checks -unconstrained -group_path_count 1}
     set handle [open $log]
-    set notes [lsearch -all -inline [split [read $handle] \n] {\[WARNING*}]
+    set notes [lsearch -all -inline -regexp [split [read $handle] \n] {^(\[WARNING|Warning)}]
     close $handle
     foreach note $notes {
         info_line "parasitics note" $note
