@@ -71,7 +71,13 @@ foreach line [split $text \n] {
         continue
     }
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+
+    # OpenSTA gives NULL for the net of an unconnected pin.
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne "" && $net ne "NULL"} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
     if {[string match TIE* $cell] || ![llength $loads]} {
         incr excused
     } else {
@@ -212,6 +218,38 @@ foreach {check side} {setup max hold min} {
             " to [get_full_name [get_property $worst endpoint]]"
     }
     result [expr {$slack >= 0}] "$check $mode $corner" $figure
+}
+
+# ----------------------------------------------------------------------------
+# Accumulator carry
+# ----------------------------------------------------------------------------
+# The tiles' input registers into their accumulators hold the tiles' longest
+# paths, where timers that differ in delay calculation differ most.
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+set check [expr {$corner eq "SS" ? "setup" : "hold"}]
+set sources {}
+set accumulators {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[string match {g_tile*/row_q\[*} $name] || [string match {g_tile*/col_q\[*} $name]} {
+        lappend sources $pin
+    } elseif {[string match {g_tile*.acc_re\[*} $name] || [string match {g_tile*.acc_im\[*} $name]} {
+        lappend accumulators $pin
+    }
+}
+if {![llength $sources] || ![llength $accumulators]} {
+    info_line "accumulator carry" "no row_q, col_q or accumulator registers found"
+} else {
+    set paths [find_timing_paths -path_delay $side -from [get_cells -of_objects $sources] \
+        -to [get_cells -of_objects $accumulators] -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        info_line "accumulator carry" "no path found"
+    } else {
+        set worst [lindex $paths 0]
+        info_line "accumulator carry" [format "worst %s %.1f ps, from %s to %s" $check \
+            [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+            [get_full_name [get_property $worst endpoint]]]
+    }
 }
 
 # Worst slack inside the tiles and at the top's own endpoints, to compare
