@@ -342,44 +342,87 @@ $(OWN_DIR)/top_placed/$(TOP).v: $(TOP_DIR)/$(TOP_STAGE).odb scripts/export_level
 # Flat timing
 # ----------------------------------------------------------------------------
 # One session for each mode and corner, every tile instance with the tile's
-# own netlist and parasitics.
-FLAT_DIR      := $(OWN_DIR)/flat_timing
-FLAT_SELFTEST := $(OWN_DIR)/flat_timing_selftest
+# own netlist and parasitics. OpenSTA, the sign-off command's timer, gives
+# the verdict. The router's timer adds a delay term for inputs that switch
+# together, which OpenSTA lacks, and its sessions (make flat-timing-pnr) give
+# a second figure that must pass too.
+FLAT_DIR          := $(OWN_DIR)/flat_timing
+FLAT_PNR_DIR      := $(OWN_DIR)/flat_timing_pnr
+FLAT_SELFTEST     := $(OWN_DIR)/flat_timing_selftest
+FLAT_STA          := timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+FLAT_SESSIONS     := func_SS func_FF shift_SS shift_FF
 
-# flat_session CORNER,SDC,TILE_SPEF,DIR
-flat_session = FLAT_CORNER=$(1) FLAT_SDC=$(2) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(1)) \
-    FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TILE_SPEF=$(3) FLAT_REPORT_DIR=$(4) \
-    $(call run_timer,scripts/flat_timing.tcl,$(4)/flat.log)
+# flat_inputs CORNER,SDC,TILE_SPEF,DIR
+flat_inputs = FLAT_CORNER=$(1) FLAT_SDC=$(2) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(call top_spef,$(1)) \
+    FLAT_TILE_NETLIST=$(TILE_NETLIST) FLAT_TILE_SPEF=$(3) FLAT_REPORT_DIR=$(4)
 
+# flat_sta CORNER,SDC,TILE_SPEF,DIR leaves the session's status in DIR/status
+flat_sta = $(call flat_inputs,$(1),$(2),$(3),$(4)) $(FLAT_STA) scripts/flat_timing.tcl > $(4)/flat.log 2>&1; \
+    echo $$? > $(4)/status
+
+# flat_verdict DIR prints a session's verdict lines and fails unless it
+# ended with status 0
+flat_verdict = grep -E '^(PASS|FAIL|INFO|Error|\[ERROR)' $(1)/flat.log; \
+    test "$$(cat $(1)/status 2>/dev/null)" = 0 || { echo "status $$(cat $(1)/status 2>/dev/null), log in $(1)/flat.log"; false; }
+
+# flat_pnr CORNER,SDC,TILE_SPEF,DIR
+flat_pnr = $(call flat_inputs,$(1),$(2),$(3),$(4)) $(call run_timer,scripts/flat_timing.tcl,$(4)/flat.log)
+
+# A session of 370,000 cells peaks near 6 GB, so the two corners of a mode
+# run side by side and no more.
 flat-timing: $(TOP_NETLIST)
 	@rm -rf $(FLAT_DIR)
-	@echo "top $(TOP_SOURCE)"
-	@failed=0; \
-	for mode in func shift; do \
+	@echo "top $(TOP_SOURCE), timed in OpenSTA"
+	@for mode in func shift; do \
 	    for corner in SS FF; do \
-	        echo "---- $$mode $$corner"; \
 	        mkdir -p $(FLAT_DIR)/$${mode}_$$corner; \
-	        $(call flat_session,$$corner,constraints/$(TOP).$$mode.sdc,$(call tile_spef,$$corner),$(FLAT_DIR)/$${mode}_$$corner) \
-	            || failed=$$((failed + 1)); \
+	        { $(call flat_sta,$$corner,constraints/$(TOP).$$mode.sdc,$(call tile_spef,$$corner),$(FLAT_DIR)/$${mode}_$$corner); } & \
 	    done; \
+	    wait; \
+	done
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	    echo "---- $${session%_*} $${session#*_}"; \
+	    $(call flat_verdict,$(FLAT_DIR)/$$session) || failed=$$((failed + 1)); \
 	done; \
 	echo "flat timing: $$failed of 4 sessions failed"; \
 	test $$failed -eq 0
 
+flat-timing-pnr: $(TOP_NETLIST)
+	@rm -rf $(FLAT_PNR_DIR)
+	@echo "top $(TOP_SOURCE), timed in the router's timer"
+	@failed=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        echo "---- $$mode $$corner"; \
+	        mkdir -p $(FLAT_PNR_DIR)/$${mode}_$$corner; \
+	        $(call flat_pnr,$$corner,constraints/$(TOP).$$mode.sdc,$(call tile_spef,$$corner),$(FLAT_PNR_DIR)/$${mode}_$$corner) \
+	            || failed=$$((failed + 1)); \
+	    done; \
+	done; \
+	echo "flat timing in the router's timer: $$failed of 4 sessions failed"; \
+	test $$failed -eq 0
+
 # A period cut by 109 ps (800 ps in the 1.1 GHz grade) must fail setup at
-# SS, and a missing tile SPEF the inputs.
+# SS, and a missing tile SPEF the inputs, in both timers.
 FLAT_TIGHT_PS := $(shell expr $(CLK_PERIOD_PS) - 109)
 
 flat-timing-selftest: $(TOP_NETLIST)
 	rm -rf $(FLAT_SELFTEST)
-	mkdir -p $(FLAT_SELFTEST)/tight $(FLAT_SELFTEST)/missing
-	if CLK_PERIOD_PS=$(FLAT_TIGHT_PS) $(call flat_session,SS,constraints/$(TOP).func.sdc,$(call tile_spef,SS),$(FLAT_SELFTEST)/tight); then \
-	    echo "a period of $(FLAT_TIGHT_PS) ps passed"; false; fi
+	mkdir -p $(addprefix $(FLAT_SELFTEST)/,tight missing pnr_tight pnr_missing)
+	CLK_PERIOD_PS=$(FLAT_TIGHT_PS) $(call flat_sta,SS,constraints/$(TOP).func.sdc,$(call tile_spef,SS),$(FLAT_SELFTEST)/tight)
+	if $(call flat_verdict,$(FLAT_SELFTEST)/tight); then echo "a period of $(FLAT_TIGHT_PS) ps passed"; false; fi
 	grep -q '^FAIL  setup func SS' $(FLAT_SELFTEST)/tight/flat.log
-	if $(call flat_session,SS,constraints/$(TOP).func.sdc,$(FLAT_SELFTEST)/missing.spef,$(FLAT_SELFTEST)/missing); then \
-	    echo "a missing tile SPEF passed"; false; fi
+	$(call flat_sta,SS,constraints/$(TOP).func.sdc,$(FLAT_SELFTEST)/missing.spef,$(FLAT_SELFTEST)/missing)
+	if $(call flat_verdict,$(FLAT_SELFTEST)/missing); then echo "a missing tile SPEF passed"; false; fi
 	grep -q '^FAIL  inputs' $(FLAT_SELFTEST)/missing/flat.log
-	@echo "flat timing failed on both bad inputs, as it must"
+	if CLK_PERIOD_PS=$(FLAT_TIGHT_PS) $(call flat_pnr,SS,constraints/$(TOP).func.sdc,$(call tile_spef,SS),$(FLAT_SELFTEST)/pnr_tight); then \
+	    echo "a period of $(FLAT_TIGHT_PS) ps passed in the router's timer"; false; fi
+	grep -q '^FAIL  setup func SS' $(FLAT_SELFTEST)/pnr_tight/flat.log
+	if $(call flat_pnr,SS,constraints/$(TOP).func.sdc,$(FLAT_SELFTEST)/missing.spef,$(FLAT_SELFTEST)/pnr_missing); then \
+	    echo "a missing tile SPEF passed in the router's timer"; false; fi
+	grep -q '^FAIL  inputs' $(FLAT_SELFTEST)/pnr_missing/flat.log
+	@echo "flat timing failed on both bad inputs in both timers, as it must"
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -586,7 +629,7 @@ clock-report-selftest:
 	grep -q '^FAIL  inputs' $(CLOCK_SELFTEST)/missing/clock_SS.log
 	@echo "the clock report failed on both bad inputs, as it must"
 
-.PHONY: flat-timing flat-timing-selftest scan-shift scan-shift-selftest reset-x reset-x-selftest \
+.PHONY: flat-timing flat-timing-pnr flat-timing-selftest scan-shift scan-shift-selftest reset-x reset-x-selftest \
     vt-mix vt-mix-selftest clock-report clock-report-selftest
 
 # ============================================================================
@@ -608,9 +651,9 @@ clock-report-selftest:
 #
 # make signoff-frozen signs off the closed levels, without the recovery, and
 # runs the same own checks on them.
-OWN_CHECKS      := flat-timing scan-shift reset-x vt-mix clock-report ir-alignments
+OWN_CHECKS      := flat-timing flat-timing-pnr scan-shift reset-x vt-mix clock-report ir-alignments
 RELEASE_FLAGS   := --release
-RELEASE_CHECKS  := flat-timing scan-shift reset-x clock-report ir-alignments
+RELEASE_CHECKS  := flat-timing flat-timing-pnr scan-shift reset-x clock-report ir-alignments
 RELEASE_CHECKS  += hold-buffers
 RELEASE_OWN     := TILE_RUN=$(BUILD_ROOT)/signoff/$(TILE)_vt TOP_RUN=$(BUILD_ROOT)/signoff/$(TOP)_vt \
     OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=$(TOP_VT_CONFIG) \
