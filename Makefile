@@ -643,10 +643,11 @@ clock-report-selftest:
 # recovered tile's run. The recovered tile's chain (extraction, recovery,
 # views, sign-off) goes side by side with the top's synthesis and layout.
 # The project's own checks then read the recovered levels' sign-off runs:
-# flat timing, scan shift, reset from an unknown state, clock measures, the
-# IR drop at shifted bump alignments, the hold-repair cells against each
-# level's bound, and the Vt mix and leakage after the recovery and, from the
-# extraction runs of the closed levels, before it.
+# flat timing in OpenSTA and in the router's timer, scan shift, reset from
+# an unknown state, clock measures, the IR drop at shifted bump alignments,
+# the hold-repair cells against each level's bound, and the Vt mix and
+# leakage after the recovery and, from the extraction runs of the closed
+# levels, before it.
 # Every part runs, and the target fails if any part failed.
 #
 # make signoff-frozen signs off the closed levels, without the recovery, and

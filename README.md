@@ -250,7 +250,8 @@ sources to GDS, applies the threshold-voltage recovery to each closed level
 (`eco/`), runs the sign-off command with the release bars (`--release`) on
 the recovered tile and then on the recovered top, whose levels check reads
 the recovered tile's run, and runs the project's own checks on the
-recovered layouts: flat timing, scan shift, four-state reset, clock
+recovered layouts: flat timing (in OpenSTA, and in the router's timer as
+a second figure that must pass too), scan shift, four-state reset, clock
 measures, the top's IR drop at three more alignments of the bump array
 (`make ir-alignments`), the hold-repair cells against each level's bound
 (`make hold-buffers`), and the Vt mix and leakage after the recovery and
