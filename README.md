@@ -102,7 +102,7 @@ at commit `94f0b97` (recovered levels unless a row says otherwise).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Placed timing at SS, before routing | within 5% of the period (-42 ps) | tile +43.6 ps, top +28.4 ps | runs 013, 014 |
-| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +20.0 ps, top +9.9 ps; flat -49.2 ps (open) | run 014 |
+| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +20.0 ps, top +9.9 ps, flat +9.9 ps; flat in the router's timer -49.2 ps (open) | runs 014, 015 |
 | Hold at SS and FF | slack >= 0 | tile +13.3 ps, top +12.6 ps, flat +12.6 ps (FF) | run 014 |
 | Port-register skew at SS | within 41.7 ps of the mean | 20.3 ps (`u_east.cnt_data[3]`) | run 014, sign-off `clocks` |
 | Latency and count words | <= 11 cycles, >= 1,000 per 1,000 cycles | 9 cycles, 1,000 | bench `workload` at 0.833 ns, run 014 |
