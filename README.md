@@ -102,7 +102,7 @@ at commit `94f0b97` (recovered levels unless a row says otherwise).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Placed timing at SS, before routing | within 5% of the period (-42 ps) | tile +43.6 ps, top +28.4 ps | runs 013, 014 |
-| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +20.0 ps, top +9.9 ps; flat -49.2 ps (open) | run 014 |
+| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +20.0 ps, top +9.9 ps, flat +9.9 ps; flat in the router's timer -49.2 ps (open) | runs 014, 015 |
 | Hold at SS and FF | slack >= 0 | tile +13.3 ps, top +12.6 ps, flat +12.6 ps (FF) | run 014 |
 | Port-register skew at SS | within 41.7 ps of the mean | 20.3 ps (`u_east.cnt_data[3]`) | run 014, sign-off `clocks` |
 | Latency and count words | <= 11 cycles, >= 1,000 per 1,000 cycles | 9 cycles, 1,000 | bench `workload` at 0.833 ns, run 014 |
@@ -250,7 +250,8 @@ sources to GDS, applies the threshold-voltage recovery to each closed level
 (`eco/`), runs the sign-off command with the release bars (`--release`) on
 the recovered tile and then on the recovered top, whose levels check reads
 the recovered tile's run, and runs the project's own checks on the
-recovered layouts: flat timing, scan shift, four-state reset, clock
+recovered layouts: flat timing (in OpenSTA, and in the router's timer as
+a second figure that must pass too), scan shift, four-state reset, clock
 measures, the top's IR drop at three more alignments of the bump array
 (`make ir-alignments`), the hold-repair cells against each level's bound
 (`make hold-buffers`), and the Vt mix and leakage after the recovery and
