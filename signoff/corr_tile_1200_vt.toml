@@ -41,6 +41,52 @@ vars = { CLK_PERIOD_PS = "833" }
 # ----------------------------------------------------------------------------
 # The top's head registers launch the inputs and its dump registers capture
 # the outputs, 550 ps from the mean clock arrival on each side of the channel.
+# The sample and reset inputs reach every tile at least 17, 11 and 19 ps
+# after the tile's mean clock arrival (the earliest over the sixteen tiles
+# at FF, less 5 ps), so their minimum input delays are that much; every
+# other input keeps 0 ps.
+[[timing.port]]
+name      = "row_smp*"
+modes     = ["func"]
+input_ns  = [0.017, 0.550]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "col_smp*"
+modes     = ["func"]
+input_ns  = [0.011, 0.550]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.019, 0.550]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "row_smp*"
+modes     = ["shift"]
+input_ns  = [0.017, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "col_smp*"
+modes     = ["shift"]
+input_ns  = [0.011, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.019, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
