@@ -176,21 +176,86 @@ if {[llength $missing]} {
         [expr {$input_mean - $head_mean}] $check [worst_between $side $head_cells $input_cells]]
     info_line "tile offset S, dump side" [format "dumps %.1f ps after the bank sums, worst %s %s" \
         [expr {$dump_mean - $bank_mean}] $check [worst_between $side $dump_cells $bank_cells]]
+}
 
-    # The earliest data at the tiles' input buffers, against the mean clock
-    # arrival at the tiles' input registers, bounds the tile's minimum
-    # input delay.
+# ----------------------------------------------------------------------------
+# Tile inputs by group
+# ----------------------------------------------------------------------------
+# The tile's SDC takes a minimum input delay for each group of inputs from
+# the mean clock arrival at the tile's registers. Read flat, each group's
+# earliest data at the tiles' pins, less each tile's own mean, is shown
+# beside that delay. The tile's hold repair keeps 15 ps beyond it, and the
+# top's repair times the pins against the tile's views, so the hold slack
+# through the pins decides, not the gap between the two.
+set tile_sdc constraints/corr_tile.func.sdc
+set assumed {}
+set handle [open $tile_sdc]
+set sdc_text [read $handle]
+close $handle
+if {![regexp {set earliest_input \[dict get \{(.*?)\} \$::env\(CLK_PERIOD_PS\)\]} $sdc_text -> table]
+        || ![dict exists $table $::env(CLK_PERIOD_PS)]} {
+    result 0 "tile input delays" "no minimum input delays for $::env(CLK_PERIOD_PS) ps found in $tile_sdc"
+} else {
+    set assumed [dict get $table $::env(CLK_PERIOD_PS)]
+}
+
+proc tile_mean {tile} {
+    set arrivals {}
+    foreach pin [get_pins -quiet "$tile/*/CLK"] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early ne "" && $early ne "INF" && $late ne "" && $late ne "INF"} {
+            lappend arrivals [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $arrivals]} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set tile_means {}
+foreach tile $tiles {
+    dict set tile_means $tile [tile_mean [string map {[ \\[ ] \\]} $tile]]
+}
+
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+foreach {group sdc_key port} {
+    row_smp row_smp {row_smp\[*\]}
+    col_smp col_smp {col_smp\[*\]}
+    rst_n   rst_n   rst_n
+    fold    fold    fold
+    scan_in scan    {scan_in\[*\]}
+} {
     set earliest ""
-    foreach pin [get_pins -quiet g_tile*/input*/A] {
-        foreach edge {rise fall} {
-            set arrival [get_property $pin arrival_min_$edge]
-            if {$arrival ne "" && $arrival ne "INF" && ($earliest eq "" || $arrival < $earliest)} {
-                set earliest $arrival
+    set at ""
+    set group_pins {}
+    foreach tile $tiles {
+        set mean [dict get $tile_means $tile]
+        foreach pin [get_pins -quiet "[string map {[ \\[ ] \\]} $tile]/$port"] {
+            lappend group_pins $pin
+            foreach edge {rise fall} {
+                set arrival [get_property $pin arrival_min_$edge]
+                if {$mean eq "" || $arrival eq "" || $arrival eq "INF"} continue
+                if {$earliest eq "" || $arrival - $mean < $earliest} {
+                    set earliest [expr {$arrival - $mean}]
+                    set at [get_full_name $pin]
+                }
             }
         }
     }
-    info_line "tile inputs, earliest" [expr {$earliest eq "" ? "no tile input buffer found" \
-        : [format "%.1f ps after the tile input registers' mean clock" [expr {$earliest - $input_mean}]]}]
+    if {$earliest eq ""} {
+        info_line "tile inputs $group" "no data arrives at its [llength $group_pins] pins"
+        continue
+    }
+    set paths [find_timing_paths -path_delay $side -through $group_pins -group_path_count 1 -sort_by_slack]
+    set worst [expr {[llength $paths] ? [format "%.1f ps" [get_property [lindex $paths 0] slack]] : "none"}]
+    set figure [format "earliest %.1f ps after its tile's mean clock at %s, worst %s through them %s" \
+        $earliest $at [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+    if {[dict exists $assumed $sdc_key]} {
+        append figure "; the tile was closed for [dict get $assumed $sdc_key] ps"
+    }
+    info_line "tile inputs $group" $figure
 }
 
 # ----------------------------------------------------------------------------
