@@ -409,7 +409,7 @@ FLAT_TIGHT_PS := $(shell expr $(CLK_PERIOD_PS) - 109)
 
 flat-timing-selftest: $(TOP_NETLIST)
 	rm -rf $(FLAT_SELFTEST)
-	mkdir -p $(addprefix $(FLAT_SELFTEST)/,tight missing pnr_tight pnr_missing)
+	mkdir -p $(addprefix $(FLAT_SELFTEST)/,tight missing pnr_tight pnr_missing pnr_no_delays)
 	CLK_PERIOD_PS=$(FLAT_TIGHT_PS) $(call flat_sta,SS,constraints/$(TOP).func.sdc,$(call tile_spef,SS),$(FLAT_SELFTEST)/tight)
 	if $(call flat_verdict,$(FLAT_SELFTEST)/tight); then echo "a period of $(FLAT_TIGHT_PS) ps passed"; false; fi
 	grep -q '^FAIL  setup func SS' $(FLAT_SELFTEST)/tight/flat.log
@@ -422,7 +422,10 @@ flat-timing-selftest: $(TOP_NETLIST)
 	if $(call flat_pnr,SS,constraints/$(TOP).func.sdc,$(FLAT_SELFTEST)/missing.spef,$(FLAT_SELFTEST)/pnr_missing); then \
 	    echo "a missing tile SPEF passed in the router's timer"; false; fi
 	grep -q '^FAIL  inputs' $(FLAT_SELFTEST)/pnr_missing/flat.log
-	@echo "flat timing failed on both bad inputs in both timers, as it must"
+	if FLAT_TILE_SDC=$(FLAT_SELFTEST)/missing.sdc $(call flat_pnr,FF,constraints/$(TOP).func.sdc,$(call tile_spef,FF),$(FLAT_SELFTEST)/pnr_no_delays); then \
+	    echo "a tile SDC without minimum input delays passed in the router's timer"; false; fi
+	grep -q '^FAIL  tile input delays' $(FLAT_SELFTEST)/pnr_no_delays/flat.log
+	@echo "flat timing failed on every bad input, as it must"
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -187,11 +187,14 @@ if {[llength $missing]} {
 # beside that delay. The tile's hold repair keeps 15 ps beyond it, and the
 # top's repair times the pins against the tile's views, so the hold slack
 # through the pins decides, not the gap between the two.
-set tile_sdc constraints/corr_tile.func.sdc
+set tile_sdc [expr {[info exists ::env(FLAT_TILE_SDC)] ? $::env(FLAT_TILE_SDC) : "constraints/corr_tile.func.sdc"}]
 set assumed {}
-set handle [open $tile_sdc]
-set sdc_text [read $handle]
-close $handle
+set sdc_text ""
+if {[file isfile $tile_sdc]} {
+    set handle [open $tile_sdc]
+    set sdc_text [read $handle]
+    close $handle
+}
 if {![regexp {set earliest_input \[dict get \{(.*?)\} \$::env\(CLK_PERIOD_PS\)\]} $sdc_text -> table]
         || ![dict exists $table $::env(CLK_PERIOD_PS)]} {
     result 0 "tile input delays" "no minimum input delays for $::env(CLK_PERIOD_PS) ps found in $tile_sdc"
