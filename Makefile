@@ -32,6 +32,12 @@ $(error GRADE is 1100 or 1200, not $(GRADE))
 endif
 export GRADE BUILD_ROOT CLK_PERIOD_PS
 
+# CLOCK_STRUCTURE=trunk or stock builds the top's clock other than the
+# grade's own setting (flow/corr_top/setup.tcl). Give such a build a
+# BUILD_ROOT of its own.
+CLOCK_STRUCTURE ?=
+export CLOCK_STRUCTURE
+
 TILE_CONFIG    := signoff/corr_tile$(GRADE_SUFFIX).toml
 TILE_VT_CONFIG := signoff/corr_tile$(GRADE_SUFFIX)_vt.toml
 TOP_CONFIG     := signoff/corr_top$(GRADE_SUFFIX).toml

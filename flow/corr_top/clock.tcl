@@ -21,13 +21,13 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # The kit's clock wire estimate (51 ohm/um) is far above M5's 19 ohm/um, on
 # which the trunks run, and would oversize the tree.
 set_wire_rc -clock -layer M5
-if {$::env(GRADE) == 1200} {
+if {$clock_structure eq "trunk"} {
     # Trunk and taps
-    # At 1.2 GHz the tree comes from the port over a placed trunk, equal in
-    # length and buffers to every column, and the tree builder makes only
-    # the leaves below the taps and the gated nets.
+    # The tree comes from the port over a placed trunk, equal in length and
+    # buffers to every column, and the tree builder makes only the leaves
+    # below the taps and the gated nets.
     source flow/lib/clock_trunk.tcl
-    set tree_nets [clock_trunk_build clk corr_tile ICG* BUFx16f_ASAP7_75t_R 110 400]
+    set tree_nets [clock_trunk_build $trunk_port corr_tile ICG* $trunk_cell $trunk_step $band_size $band_length]
     detailed_placement
     clock_tree_synthesis {*}[run_hook clock_tree_options] -clk_nets $tree_nets \
         -root_buf BUFx12f_ASAP7_75t_R \
@@ -48,9 +48,10 @@ macro_clock_feed BUFx12f_ASAP7_75t_R 2 $build_dir/reports/4_cts_macro_clock.rpt 
 
 # Tap balance
 # The memories' buffers load the nets above the leaves and slowed one tap
-# by 75 ps, so the taps are balanced after them.
-if {$::env(GRADE) == 1200} {
-    balance_clock_branches BUFx4_ASAP7_75t_R 33 3 corr_tile $tile_views/corr_tile_SS.lib clk
+# by 75 ps, so the taps are balanced after them. The balance on the global
+# routes (route.tcl) corrects this first estimate.
+if {$clock_structure eq "trunk"} {
+    balance_clock_branches $delay_cell $delay_step 3 corr_tile $tile_views/corr_tile_SS.lib clk
     set_dont_touch [get_cells $::clock_trunk_cells]
 }
 
@@ -58,7 +59,7 @@ if {$::env(GRADE) == 1200} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-if {$::env(GRADE) == 1200} {
+if {$clock_structure eq "trunk"} {
     estimate_parasitics -placement
     report_clock_taps $build_dir/reports/4_cts_clock_taps.rpt
 }

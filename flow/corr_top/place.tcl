@@ -17,6 +17,16 @@ set port_buffer [insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
     -buffer_name scan_en_port -net_name scan_en_tree]
 set_dont_touch $port_buffer
 set_dont_touch [get_nets scan_en]
+
+# Trunk sites
+# The clock trunk's cells from the port to the tiles' taps stand where the
+# floorplan puts them, so their sites are blocked before the logic is
+# placed. The clock stage lifts each blockage as it places the cell.
+if {$clock_structure eq "trunk"} {
+    source flow/lib/clock_trunk.tcl
+    clock_trunk_reserve $trunk_port corr_tile $trunk_cell $trunk_step
+}
+
 global_placement -timing_driven -routability_driven -density 0.65
 
 # ----------------------------------------------------------------------------

@@ -23,6 +23,16 @@ if {$stage eq "5_1_grt"} {
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -verbose
 
+    # Trunk balance on routed wires
+    if {$clock_structure eq "trunk"} {
+        source flow/lib/clock_trunk.tcl
+        rebalance_clock_branches $delay_cell $delay_step 2 corr_tile $tile_views/corr_tile_SS.lib clk \
+            $build_dir/reports/5_1_grt_clock_balance.rpt
+        if {$::clock_trunk_cells ne {}} {
+            set_dont_touch [get_cells $::clock_trunk_cells]
+        }
+    }
+
     # Repair on routed wires
     # The timer gives a net under case analysis no real slew, but sign-off
     # holds the scan_en tree to the slew limit like any net, so its case is
@@ -45,6 +55,9 @@ if {$stage eq "5_1_grt"} {
     save_stage 5_1_grt
     estimate_parasitics -global_routing
     report_stage 5_1_grt
+    if {$clock_structure eq "trunk"} {
+        report_clock_taps $build_dir/reports/5_1_grt_clock_taps.rpt
+    }
 
     # A layout far from closing is not worth a detailed route.
     if {[worst_slack -max -scene SS] < -$setup_margin} {

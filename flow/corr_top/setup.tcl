@@ -48,6 +48,29 @@ if {$grade ni {1100 1200}} {
 set macro_clock_placement [expr {$grade == 1200 ? "fed" : "beside"}]
 set m9_straps [expr {$grade == 1200 ? {4.0 1.0 10.0} : {2.0 1.0 6.0}}]
 
+# Clock structure: stock (the tree builder alone) or trunk (a placed trunk
+# with balanced taps, clock_trunk.tcl). Both grades take the stock tree,
+# which reached the top's registers earlier and over a narrower spread
+# than the trunk (run 015). make's CLOCK_STRUCTURE builds the other one in
+# a build folder of its own. The 1.1 GHz grade has no trunk.
+set clock_structure stock
+if {[info exists ::env(CLOCK_STRUCTURE)] && $::env(CLOCK_STRUCTURE) ne ""} {
+    set clock_structure $::env(CLOCK_STRUCTURE)
+}
+if {$clock_structure ni {trunk stock} || ($grade == 1100 && $clock_structure ne "stock")} {
+    error "setup: clock structure $clock_structure is not one of grade $grade"
+}
+
+# Trunk buffers every trunk_step um, register groups of at most band_size
+# sinks over band_length um, delay buffers of about delay_step ps
+set trunk_port   clk
+set trunk_cell   BUFx16f_ASAP7_75t_R
+set trunk_step   110
+set band_size    400
+set band_length  120
+set delay_cell   BUFx4_ASAP7_75t_R
+set delay_step   33
+
 source flow/lib/stage.tcl
 source flow/lib/hold_repair.tcl
 source flow/lib/macro_clock.tcl
