@@ -81,8 +81,8 @@ proc place_on_row {inst x y} {
     $inst setPlacementStatus FIRM
 }
 
-# Hard placement blockage over a site reserved for a trunk cell, and the
-# one over a cell's outline once the cell stands there
+# A hard placement blockage holds a trunk cell's site and is lifted once
+# the cell stands on it
 proc reserve_site {site master} {
     lassign $site x y
     odb::dbBlockage_create [ord::get_db_block] $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
@@ -322,6 +322,12 @@ proc clock_trunk_reserve {port array_master cell step} {
 # get a tap for each array row, since one tap for the whole channel left a
 # tree of 170 ps at SS. The clock gates share a tap that gets no tree, so
 # that their pins hang on one buffer.
+#
+# The memories' clock pins stay on the port's net, outside every tree,
+# until macro_clock_feed gives each its own buffer. Within a tap's tree
+# they made the tree builder add two levels, and the north and south
+# strips' trees took 115 to 200 ps at SS against the west strip's 93 to
+# 118 ps.
 proc clock_trunk_build {port array_master gate_pattern cell step band_size band_length} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -344,7 +350,7 @@ proc clock_trunk_build {port array_master gate_pattern cell step band_size band_
         lassign [pin_center $sink] x y
         if {[string match $gate_pattern $master]} {
             lappend gates $sink
-        } elseif {$master eq $array_master} {
+        } elseif {$master eq $array_master || [[[$sink getInst] getMaster] getType] eq "BLOCK"} {
             continue
         } elseif {$x >= $west && $x <= $east && $y >= $south && $y <= $north} {
             dict lappend channels "[nearest $x $tap_xs]r[nearest $y $row_ys]" $sink
@@ -365,8 +371,16 @@ proc clock_trunk_build {port array_master gate_pattern cell step band_size band_
         move_sinks $sinks $tap_net
         lappend ::clock_trunk_taps [list [$tap_net getName] 1 [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    if {$::clock_trunk_released != [llength $::clock_trunk_cells]} {
-        puts "clock_trunk: $::clock_trunk_released of [llength $::clock_trunk_cells] trunk cells took a reserved site"
+    puts "clock_trunk: $::clock_trunk_released of [llength $::clock_trunk_cells] trunk cells took a reserved site"
+
+    # A site that no cell took is freed for the legalizer.
+    set master [[ord::get_db] findMaster $cell]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box dx] == [$master getWidth] && [$box dy] == [$master getHeight]} {
+            odb::dbBlockage_destroy $blockage
+            puts "clock_trunk: a reserved site was left free"
+        }
     }
 
     # Register taps
@@ -681,13 +695,13 @@ proc balance_clock_branches {cell step_ps rounds block_master block_lib block_pi
     fix_clock_cells
 }
 
-# Balance on the global routes: each branch's mean register arrival at the
+# Balance on the global routes. Each branch's mean register arrival at the
 # late corner is taken on the routed wires, and delay buffers are added to
-# or taken from its chain towards the mean of all branches in the first
-# round, which later rounds keep, so that the target does not creep up
-# with the delay that the early branches take on. The feeds
-# routed round the channels' logic moved the taps apart by up to 61 ps
-# against the placement estimate. The cells that moved are routed again.
+# or taken from its chain towards the mean of all branches. The target is
+# that of the first round, so that it does not creep up with the delay
+# that the early branches take on. Against the placement estimate, the
+# routed feeds had moved the taps apart by up to 61 ps. The cells that
+# moved are routed again.
 proc rebalance_clock_branches {cell step_ps rounds block_master block_lib block_pin report} {
     set ::clock_tree_delays [dict create $block_master [clock_tree_table $block_lib $block_pin]]
     set ::clock_delay_index 0
