@@ -50,9 +50,10 @@ set m9_straps [expr {$grade == 1200 ? {4.0 1.0 10.0} : {2.0 1.0 6.0}}]
 
 # Clock structure: stock (the tree builder alone) or trunk (a placed trunk
 # with balanced taps, clock_trunk.tcl). Both grades take the stock tree,
-# which reached the top's registers earlier and over a narrower spread
-# than the trunk (run 015). make's CLOCK_STRUCTURE builds the other one in
-# a build folder of its own. The 1.1 GHz grade has no trunk.
+# which keeps the top's registers, its port registers and the memories
+# closer to their targets than the trunk (run 015). make's
+# CLOCK_STRUCTURE builds the other one in a build folder of its own. The
+# 1.1 GHz grade has no trunk.
 set clock_structure stock
 if {[info exists ::env(CLOCK_STRUCTURE)] && $::env(CLOCK_STRUCTURE) ne ""} {
     set clock_structure $::env(CLOCK_STRUCTURE)
