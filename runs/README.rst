@@ -27,4 +27,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 012  both, release 1.1         +9.8 (top)      0               +13.1 (FF)     0           0           7,429 um2 of top cells (1.0: 8,024), 53,175 placed
 013  both, 1.2 GHz trial       +7.8 (top)      0               +12.9 (FF)     0           not run     outline of 1.1 kept; 4,153 hold cells in the top
 014  both, 1.2 GHz first pass  +9.9 (top)      0               +12.6 (FF)     0           0           7,683 um2 of top cells, 56,008 placed; flat -49.2
+015  ``corr_top``, both trees  +11.3 (stock)   0               +13.4 (FF)     0           0           stock tree kept: spread 39.3 ps, trunk 178.3 ps
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================
