@@ -17,33 +17,33 @@ corr_tile,wire_length_um,117222
 corr_tile_1200,bench_count_words_per_kcycle,1000
 corr_tile_1200,bench_cycles,11549
 corr_tile_1200,bench_latency_cycles,9
-corr_tile_1200,cell_area_um2,3362.79
+corr_tile_1200,cell_area_um2,3354.86
 corr_tile_1200,core_area_um2,5765.98
 corr_tile_1200,die_area_um2,5931.84
 corr_tile_1200,excepted_endpoints,0
 corr_tile_1200,exceptions,2
-corr_tile_1200,hold_slack_ns,0.013328
+corr_tile_1200,hold_slack_ns,0.012365
 corr_tile_1200,period_ns,0.833
-corr_tile_1200,power_mw,12.0356
-corr_tile_1200,setup_slack_ns,0.031345
+corr_tile_1200,power_mw,12.2262
+corr_tile_1200,setup_slack_ns,0.033316
 corr_tile_1200,synth_cells,21298
 corr_tile_1200,timed_endpoints,13444
-corr_tile_1200,wire_length_um,111802
+corr_tile_1200,wire_length_um,112259
 corr_tile_1200_vt,bench_count_words_per_kcycle,1000
 corr_tile_1200_vt,bench_cycles,11549
 corr_tile_1200_vt,bench_latency_cycles,9
-corr_tile_1200_vt,cell_area_um2,3362.79
+corr_tile_1200_vt,cell_area_um2,3354.86
 corr_tile_1200_vt,core_area_um2,5765.98
 corr_tile_1200_vt,die_area_um2,5931.84
 corr_tile_1200_vt,excepted_endpoints,0
 corr_tile_1200_vt,exceptions,2
-corr_tile_1200_vt,hold_slack_ns,0.013328
+corr_tile_1200_vt,hold_slack_ns,0.012365
 corr_tile_1200_vt,period_ns,0.833
-corr_tile_1200_vt,power_mw,11.5379
-corr_tile_1200_vt,setup_slack_ns,0.020026
+corr_tile_1200_vt,power_mw,11.6578
+corr_tile_1200_vt,setup_slack_ns,0.019889
 corr_tile_1200_vt,synth_cells,21298
 corr_tile_1200_vt,timed_endpoints,13444
-corr_tile_1200_vt,wire_length_um,111802
+corr_tile_1200_vt,wire_length_um,112259
 corr_tile_vt,bench_count_words_per_kcycle,1000
 corr_tile_vt,bench_cycles,11549
 corr_tile_vt,bench_latency_cycles,9
