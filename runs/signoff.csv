@@ -94,19 +94,19 @@ corr_top_1200,wire_length_um,1.10066e+06
 corr_top_1200_vt,bench_count_words_per_kcycle,1000
 corr_top_1200_vt,bench_cycles,11549
 corr_top_1200_vt,bench_latency_cycles,9
-corr_top_1200_vt,cell_area_um2,7682.86
+corr_top_1200_vt,cell_area_um2,7731.89
 corr_top_1200_vt,core_area_um2,195015
 corr_top_1200_vt,die_area_um2,196935
 corr_top_1200_vt,excepted_endpoints,300
 corr_top_1200_vt,exceptions,8
-corr_top_1200_vt,hold_slack_ns,0.012613
+corr_top_1200_vt,hold_slack_ns,0.012229
 corr_top_1200_vt,max_delays_ns,0.833
 corr_top_1200_vt,period_ns,0.833
-corr_top_1200_vt,power_mw,394.175
-corr_top_1200_vt,setup_slack_ns,0.009901
-corr_top_1200_vt,synth_cells,32445
+corr_top_1200_vt,power_mw,395.949
+corr_top_1200_vt,setup_slack_ns,0.010078
+corr_top_1200_vt,synth_cells,32368
 corr_top_1200_vt,timed_endpoints,43968
-corr_top_1200_vt,wire_length_um,1.10066e+06
+corr_top_1200_vt,wire_length_um,1.10528e+06
 corr_top_vt,bench_count_words_per_kcycle,1000
 corr_top_vt,bench_cycles,11549
 corr_top_vt,bench_latency_cycles,9
