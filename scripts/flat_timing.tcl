@@ -223,6 +223,7 @@ foreach tile $tiles {
 }
 
 set side [expr {$corner eq "SS" ? "max" : "min"}]
+set unmeasured {}
 foreach {group sdc_key port} {
     row_smp row_smp {row_smp\[*\]}
     col_smp col_smp {col_smp\[*\]}
@@ -248,7 +249,7 @@ foreach {group sdc_key port} {
         }
     }
     if {$earliest eq ""} {
-        info_line "tile inputs $group" "no data arrives at its [llength $group_pins] pins"
+        lappend unmeasured "$group ([llength $group_pins] pins)"
         continue
     }
     set paths [find_timing_paths -path_delay $side -through $group_pins -group_path_count 1 -sort_by_slack]
@@ -259,6 +260,12 @@ foreach {group sdc_key port} {
         append figure "; the tile was closed for [dict get $assumed $sdc_key] ps"
     }
     info_line "tile inputs $group" $figure
+}
+
+# fold is tied at the top. In OpenSTA the tiles' pins show no arrival, so
+# there the groups are left to the router's session.
+if {[llength $unmeasured]} {
+    info_line "tile inputs, no arrival" [join $unmeasured ", "]
 }
 
 # ----------------------------------------------------------------------------
