@@ -144,7 +144,8 @@ The states below are those of commit ``0e4afc2`` and later, with the bench
 and the model tests run by ``make ci`` and the long case by ``make
 test-long``. Those of DR-10 to DR-14 are the figures of run 011, whose
 layouts release 1.1 (commit ``526b2e0``, run 012) built again byte for
-byte, and those of DR-15 to DR-18 the 1.2 GHz grade's runs 013 and 014.
+byte, and those of DR-15 to DR-18 the 1.2 GHz grade's runs 013, 014 and
+017.
 
 =====  ==========  ============================================================
 ID     State       Evidence
@@ -186,22 +187,25 @@ DR-13  passes      the tile has 291 hold cells (bound 300), and the heads'
                    011, sections 3 and 4)
 DR-14  passes      247 scan-hop cells at the top against 1,540, and every
                    chain flushed (run 011, section 3)
-DR-15  open        S is stated with both sides' slacks: tile inputs 6.9 ps
-                   after the heads (+76.2 ps setup closed, +10.0 ps
-                   recovered) and dumps 13.3 ps after the bank sums
-                   (+11.9 ps and +10.8 ps) at SS; the earliest tile input
-                   at FF is 2.4 ps after the tiles' mean clock, so the
-                   tile's minimum input delay stays 0 ps; flat timing
-                   fails inside the tiles (run 014, sections 5 and 6)
+DR-15  passes      S is stated with both sides' slacks (specification,
+                   section 11.5): tile inputs 0.6 ps after the heads
+                   and dumps 1.6 ps after the bank sums at SS, with
+                   +10.2 ps and +11.0 ps of setup recovered; the
+                   tile's minimum input delays are set per port group
+                   from the earliest arrival at FF less 5 ps, flat hold
+                   through every group meets in both timers, and the tile
+                   has 284 hold-repair cells against 300 (run 017,
+                   sections 2 and 3)
 DR-16  passes      the grade's cells fit the 1.1 GHz outline at 58% and
                    54% (run 013, section 2); the tile's floorplan check
                    passes in CI; power by group in run 014, section 4,
-                   394.2 mW against the goal of 400 mW
-DR-17  passes      no register beside the banks; port registers 20.3 ps
+                   and run 017, section 6: 395.9 mW against the goal of
+                   400 mW
+DR-17  passes      no register beside the banks; port registers 30.6 ps
                    from their mean at SS by the sign-off command's clocks
-                   check, limit 41.7 ps; memories 4.8 to 20.1 ps ahead
-                   at FF (run 014, sections 4 and 5)
+                   check, limit 41.7 ps; memories 3.1 to 20.5 ps ahead
+                   at FF (run 017, section 4)
 DR-18  passes      the grade's design files and the CLK_PERIOD_PS
                    variable; the ``sdc`` and ``power`` checks pass in all
-                   four of the grade's sign-off runs (run 014)
+                   four of the grade's sign-off runs (runs 014, 017)
 =====  ==========  ============================================================

@@ -93,8 +93,9 @@ Liberty view gives.
 
 ``clk`` runs at 1.1 GHz (0.909 ns) in mode ``func`` and at up to 100 MHz in
 mode ``shift``, with ``scan_en`` at 1. The 1.2 GHz grade runs ``clk`` at
-0.833 ns in mode ``func`` with the same pins, outline and budgets; it has
-reached its first full pass and has no hand-off views yet. ``rst_n`` is asynchronous at the pin
+0.833 ns in mode ``func`` with the same pins, outline and budgets; its
+four configurations are signed off (run 017) and it has no hand-off views
+yet. ``rst_n`` is asynchronous at the pin
 and must stay low for at least 8 cycles of a running clock. After a scan
 shift a reset must follow before functional use.
 

@@ -448,6 +448,9 @@ Memory clock buffers              beside the clock pin        where the grid fee
 M9 straps of the top              2.0 um at a 6 um pitch      4.0 um at a 10 um pitch
 Vt recovery of the tile           every logic cell a          the dump outputs' drivers
                                   candidate                   kept (section 11.5)
+Tile's minimum input delays       0 ps                        17, 11 and 19 ps on
+                                                              ``row_smp``, ``col_smp``,
+                                                              ``rst_n`` (section 11.5)
 Power goal of the recovered top   none                        400 mW at SS
 ================================  ==========================  ==============================
 
@@ -462,7 +465,8 @@ From the port registers' mean clock arrival, the outputs keep 833 - 450 -
 27 = 356 ps (``thr_``) and 833 - 400 - 27 = 406 ps (``cnt_``) at SS, and
 the inputs 833 - 360 - 27 = 446 ps less the capture registers' setup time.
 The registers on port paths must lie within 5% of the period of their mean
-arrival, 41.7 ps. The tile's own port budgets stay at 550 ps each way.
+arrival, 41.7 ps. The tile's own port budgets stay at 550 ps each way,
+and its minimum input delays are set per port group (section 11.5).
 
 The power goal of the recovered top is 400 mW at SS with the workload.
 Release 1.1's 356.7 mW, less its 2.4 mW of leakage and the 51 mW taken
@@ -518,35 +522,90 @@ Memories ahead of their registers, FF (ps)     9.9 to 23.4            4.8 to 20.
 Release 1.1's stock tree at 0.909 ns has an insertion delay of 518.7 ps
 and a skew of 81.9 ps at SS. The trunk is balanced on placement estimates
 and lifts every branch to the latest one, the far ends of the north and
-south strips, so its insertion delay is 82 ps higher than the stock tree's,
-and the routed feeds moved the taps apart by up to 61 ps. Both are open for
-the grade's closure.
+south strips, so its insertion delay is about 80 ps higher than the stock
+tree's.
 
-11.5 Tiles' clock offset
-------------------------
+The grade keeps this trunk. A trial (run 016) built the stock tree with
+the grade's present flow, and a reworked trunk whose sites were held
+before global placement and whose taps were balanced to the branches'
+mean on the global routes. The table compares them with the sign-off
+command's figures where it measured them.
+
+==================================  ==================  ==================  ==================
+Figure                              Stock tree          Reworked trunk      Trunk (run 017)
+==================================  ==================  ==================  ==================
+Hold-repair cells of the top        4,946               3,072               4,290
+of which on the tiles' inputs       1,460               25                  37
+Port registers from their mean, SS  17.1 ps             67.4 ps             30.6 ps
+Insertion delay at SS               529.4 ps            494.1 ps            593.1 ps
+Clock skew at SS                    38.7 ps             121.0 ps            69.2 ps
+Memories ahead at FF, least         10.1 ps             6.6 ps              3.1 ps
+Clock power, SS, default activity   6.41 mW             8.13 mW             not compared
+==================================  ==================  ==================  ==================
+
+The stock tree clocks the tiles' input registers 11 ps after the heads at
+FF, so the top needs 1,460 hold-repair cells on the tiles' inputs and
+4,946 in all, over the bound of 4,500, and the tile could not take its
+minimum input delays of section 11.5. The reworked trunk's taps in the
+east halves of the north and south strips sit two feed repeaters from
+the H's end, and balancing to the mean leaves the port registers 67.4 ps
+apart, which fails the sign-off command's port-register limit. The trunk
+of this section meets both, and its insertion delay, spread and memory
+lead are the grade's open weaknesses.
+
+11.5 Tiles' clock offset and input delays
+-----------------------------------------
 
 The tile's registers sit behind its one clock pin, so their clock offset S
 from the top's registers moves slack between the heads' paths into the
 tiles and the tiles' dumps into the bank sums. Flat timing of the grade's
-closed levels (run 014) gives:
+closed levels (run 017, OpenSTA) gives:
 
 ==============================================  ===============  ===============
 Figure                                          SS               FF
 ==============================================  ===============  ===============
-Tile input registers after the heads (ps)       6.9              -6.7
-Heads into the tiles, worst slack (ps)          +76.2 setup      +47.9 hold
-Tile dump registers after the bank sums (ps)    13.3             -6.3
-Dumps into the bank sums, worst slack (ps)      +11.9 setup      +22.6 hold
-Earliest tile input after the tile's mean (ps)                   2.4
+Tile input registers after the heads (ps)       0.6              -7.1
+Heads into the tiles, worst slack (ps)          +123.8 setup     +28.3 hold
+Tile dump registers after the bank sums (ps)    1.6              -9.5
+Dumps into the bank sums, worst slack (ps)      +45.3 setup      +33.4 hold
 ==============================================  ===============  ===============
 
-The tile's minimum input delay stays at 0 ps. The top's earliest data
-reaches the tiles' inputs only 2.4 ps after the tiles' input registers'
-mean clock at FF, which leaves no margin to raise it, so the tile keeps
-its hold delay cells on the west inputs. The dump side is the one that
-binds, and the tile's Vt recovery leaves the drivers of its dump outputs
-alone in this grade, since recovered they reached the bank sums 20 to
-50 ps later (run 013).
+The trunk clocks the tiles a few picoseconds ahead of the heads at FF, so
+the top's data reaches the tiles' pins after the tiles' own mean clock
+arrival, by an amount that differs by port group. The tile's SDC takes
+each group's minimum input delay from the earliest arrival over the
+sixteen tiles at FF in the grade's first full pass (run 014), less 5 ps,
+in both modes. ``fold`` is tied at the top, and the scan inputs reach the
+tiles about at their mean, so both keep 0 ps. The table gives the SDC's
+values and the flat arrivals on the grade's layouts, each tile's pins
+against that tile's own mean register clock, and the worst hold through
+each group, both from the router's timer, since OpenSTA keeps no arrival
+at the tiles' pins. Flat hold as a whole meets in both timers.
+
+===========  ========  =======================  =======================  ==================
+Group        Tile SDC  Earliest, run 014 at FF  Earliest, run 017 at FF  Flat hold, run 017
+===========  ========  =======================  =======================  ==================
+``row_smp``  17 ps     22.3 ps                  14.3 ps                  +28.3 ps
+``col_smp``  11 ps     16.2 ps                  19.3 ps                  +46.6 ps
+``rst_n``    19 ps     24.4 ps                  35.4 ps                  +60.9 ps
+``scan_in``  0 ps      0.4 ps                   -5.0 ps                  +25.9 ps
+``fold``     0 ps      tied                     tied                     none
+===========  ========  =======================  =======================  ==================
+
+The tile closes hold with 15 ps of margin beyond these delays, and the
+top's hold repair times the tiles' pins against the tiles' views, so
+flat hold through the pins decides, and an arrival a few picoseconds
+under the tile's assumption is absorbed there. Run 014 gave the earliest
+input as 2.4 ps after the tiles' mean clock; that figure was taken at the
+tiles' input cells against the input registers' own mean, which the
+tile's tree reaches about 20 ps after the tile's mean, and it included
+the scan inputs. With 0 ps the tile placed 205 hold-repair cells on its
+west inputs; with the values above it places 141, and 284 in all against
+its bound of 300.
+
+The dump side is the one that binds at SS, and the tile's Vt recovery
+leaves the drivers of its dump outputs alone in this grade, since
+recovered they reached the bank sums 20 to 50 ps later (run 013).
 
 11.6 RTL and outline freeze
 ---------------------------
