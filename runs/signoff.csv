@@ -78,19 +78,19 @@ corr_top,wire_length_um,1.06323e+06
 corr_top_1200,bench_count_words_per_kcycle,1000
 corr_top_1200,bench_cycles,11549
 corr_top_1200,bench_latency_cycles,9
-corr_top_1200,cell_area_um2,7682.86
+corr_top_1200,cell_area_um2,7731.89
 corr_top_1200,core_area_um2,195015
 corr_top_1200,die_area_um2,196935
 corr_top_1200,excepted_endpoints,300
 corr_top_1200,exceptions,8
-corr_top_1200,hold_slack_ns,0.012613
+corr_top_1200,hold_slack_ns,0.012388
 corr_top_1200,max_delays_ns,0.833
 corr_top_1200,period_ns,0.833
-corr_top_1200,power_mw,404.247
-corr_top_1200,setup_slack_ns,0.007975
-corr_top_1200,synth_cells,32445
+corr_top_1200,power_mw,407.582
+corr_top_1200,setup_slack_ns,0.034568
+corr_top_1200,synth_cells,32368
 corr_top_1200,timed_endpoints,43968
-corr_top_1200,wire_length_um,1.10066e+06
+corr_top_1200,wire_length_um,1.10528e+06
 corr_top_1200_vt,bench_count_words_per_kcycle,1000
 corr_top_1200_vt,bench_cycles,11549
 corr_top_1200_vt,bench_latency_cycles,9
