@@ -28,5 +28,6 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 013  both, 1.2 GHz trial       +7.8 (top)      0               +12.9 (FF)     0           not run     outline of 1.1 kept; 4,153 hold cells in the top
 014  both, 1.2 GHz first pass  +9.9 (top)      0               +12.6 (FF)     0           0           7,683 um2 of top cells, 56,008 placed; flat -49.2
 015  both, flat in OpenSTA     +9.9 (flat)     0               +12.6 (FF)     as run 014  as run 014  1.2 GHz recovered; the router's timer -49.2 flat
-016  ``corr_top``, clock trial  +11.3 (stock)   0               +13.4 (FF)     0           not run     stock tree 4,946 hold cells; reworked trunk fails port skew
+016  top, clock trial          +11.3 (stock)   0               +13.4 (FF)     0           not run     stock tree 4,946 hold cells; reworked trunk fails port skew
+017  both, 1.2 GHz closure     +10.1 (top)     0               +12.2 (FF)     0           0           7,732 um2 of top cells, 56,519 placed; flat +10.1
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================

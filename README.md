@@ -13,8 +13,9 @@ clocked at 1.1 GHz, built as sixteen copies of one hardened tile
 (`corr_tile`) under a top level (`corr_top`) that holds the capture and
 distribution of the 512 sample bits, the quantizer counters, the servo, 16
 sum banks, the configuration decoder and the east output. A second speed
-grade of the same block, at 1.2 GHz, is on its way (section 1.2 GHz speed
-grade below).
+grade of the same block, at 1.2 GHz, has its four configurations
+closed to sign-off and awaits its release (section 1.2 GHz speed grade
+below).
 
 ![Release 1.1: the recovered top, routed, with its sixteen tiles](doc/images/corr_top_recovered.png)
 
@@ -88,66 +89,68 @@ recovered ones). Release 1.1 stays the signed-off release and the default
 build, and its layouts, rebuilt after the grade's changes, equal run 012's
 byte for byte.
 
-The grade has reached its first full pass (run 014, commit `94f0b97`,
-records `runs/013-grade-1200-trial.rst` and
-`runs/014-grade-1200-first-pass.rst`), and its RTL (that of release 1.1)
-and its outline (that of release 1.1) are frozen. A fresh clone of commit
-`b9e54ca` rebuilt both levels of the grade to GDS, closed and recovered,
-byte for byte as signed off. Its closure, Vt recovery under the release
-bars, hand-off and release are the next work.
+The grade's RTL and outline (those of release 1.1) were frozen at its
+first full pass (run 014). Its closure is run 017 (record
+`runs/017-grade-1200-closure.rst`): layouts of commit `5991e08`, the
+tile's sign-off budgets of `b81b74d`, and the tops' sign-off runs from
+commit `0c01613`, with the clock trial of run 016 and the flat timing in
+OpenSTA of run 015. The tile now takes minimum input delays per port
+group from the top's measured arrivals, the flat timing gate runs in
+OpenSTA, the sign-off command's timer, and the top keeps run 014's clock
+trunk, since the stock tree leaves the top with 4,946 hold-repair cells
+against 4,500 (run 016).
 
-The table gives the grade's figures against its targets, from run 014
-at commit `94f0b97` (recovered levels unless a row says otherwise).
+The table gives the grade's figures against its targets, from run 017
+(recovered levels unless a row says otherwise).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Placed timing at SS, before routing | within 5% of the period (-42 ps) | tile +43.6 ps, top +28.4 ps | runs 013, 014 |
-| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +20.0 ps, top +9.9 ps, flat +9.9 ps; flat in the router's timer -49.2 ps (open) | runs 014, 015 |
-| Hold at SS and FF | slack >= 0 | tile +13.3 ps, top +12.6 ps, flat +12.6 ps (FF) | run 014 |
-| Port-register skew at SS | within 41.7 ps of the mean | 20.3 ps (`u_east.cnt_data[3]`) | run 014, sign-off `clocks` |
-| Latency and count words | <= 11 cycles, >= 1,000 per 1,000 cycles | 9 cycles, 1,000 | bench `workload` at 0.833 ns, run 014 |
-| Outline | that of the 1.1 GHz grade | tile 70.416 x 84.240 um, top 405.216 x 486.000 um | runs 013, 014 |
-| Static IR drop at SS | tile 1.0%, top 2.0% at four bump alignments | tile 0.46%; top 1.48% at the nominal alignment, 1.78% at the worst of the four | run 014 |
-| Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 11.6% / 69.2%, top 4.1% / 93.1% (closed: 22.2% / 52.5%, 15.8% / 72.9%) | run 014 |
-| TT leakage of own cells | recorded | tile 28.7 uW (closed 45.2), top 38.5 uW (closed 113.2) | run 014 |
-| Power at SS, workload | top <= 400 mW (goal) | top 394.2 mW, tile 11.54 mW | run 014 |
-| Hold-repair cells | top <= 4,500, tile <= 300 | top 4,055, tile 313 (open) | run 014 |
-| Sign-off | SIGNOFF PASS at both levels, release bars | see below; the release bars were not run | run 014 |
+| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +19.9 ps, top +10.1 ps, flat +10.1 ps (OpenSTA); flat in the router's timer -50.2 ps (open) | run 017 |
+| Hold at SS and FF | slack >= 0 | tile +12.4 ps, top +12.2 ps, flat +12.2 ps (FF) | run 017 |
+| Closed levels, setup / hold | slack >= 0 | tile +33.3 / +12.4 ps, top +34.6 / +12.4 ps | run 017 |
+| Port-register skew at SS | within 41.7 ps of the mean | 30.6 ps | run 017, sign-off `clocks` |
+| Latency and count words | <= 11 cycles, >= 1,000 per 1,000 cycles | 9 cycles, 1,000 | bench `workload` at 0.833 ns |
+| Outline | tile 5,932 um2, top 196,935 um2 (goals) | tile 70.416 x 84.240 um, top 405.216 x 486.000 um | sign-off `goals` |
+| Static IR drop at SS | tile 1.0%, top 2.0% at four bump alignments | tile 0.44%; top 1.33% at the nominal alignment, 1.78% at the worst of the four | run 017 |
+| Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 12.8% / 69.9%, top 2.7% / 95.5% (closed: 25.0% / 52.1%, 17.2% / 74.8%) | run 017 |
+| TT leakage of own cells | recorded | tile 30.1 uW (closed 49.4), top 30.1 uW (closed 131.6) | run 017 |
+| Power at SS, workload | top <= 400 mW (goal) | top 395.9 mW, tile 11.66 mW | run 017 |
+| Hold-repair cells | top <= 4,500, tile <= 300 | top 4,290, tile 284 | run 017 |
+| Sign-off | SIGNOFF PASS on all four configurations | all four, whole runs (below) | run 017 |
 
-Sign-off runs of run 014, each with its own output folder:
+Whole sign-off runs of run 017, each with its own output folder:
 
-* `corr_tile_1200` and `corr_tile_1200_vt`: SIGNOFF PASS (26 and 27
-  passed), whole runs.
-* `corr_top_1200_vt`: 29 checks passed, DRC among them, and the `ir`
-  check failed at once because the configuration still held the feed
-  points of the 1.1 GHz grade's M9 straps; with the points written from
-  the grade's layout it passed in a run of its own (1.48% on VDD, 1.42% on VSS).
-* `corr_top_1200`: every check but `drc` passed (28, SIGNOFF PARTIAL). Its `drc` was left
-  out, since a first attempt at both tops' whole runs side by side ran out
-  of memory, and the recovered top, whose wires and cells' footprints are
-  the closed top's, passed it.
+* `corr_tile_1200` and `corr_tile_1200_vt`: SIGNOFF PASS (27 and 28
+  passed), the die-area goal included.
+* `corr_top_1200_vt`: SIGNOFF PASS (30 passed), `drc` and `ir` included.
+* `corr_top_1200`: SIGNOFF PASS (29 passed), `drc` included.
 
-Open for the grade (`signoff/pending`, `runs/014-grade-1200-first-pass.rst`):
+A fresh clone of commit `dfaf224` rebuilt the grade's closed and
+recovered DEFs and GDS byte for byte as signed off. The release bars
+(`--release`) were not applied to the grade yet, and its hand-off views
+were not written; both belong to release 1.2.
 
-* Flat timing fails at SS inside the tiles' accumulators (-17.4 ps closed,
-  -49.2 ps recovered), where the project's timer adds a term for inputs
-  that switch at once that the sign-off timer lacks; the tile alone signs
-  off with +31.3 and +20.0 ps.
-* The tile has 313 hold-repair cells against its bound of 300. The top's
-  earliest data reaches the tiles' inputs only 2.4 ps after their
-  registers' mean clock at FF, so the tile's minimum input delay could not
-  be raised from 0 ps to remove those on its west inputs.
-* The top's clock trunk has an insertion delay of 610.0 ps at SS and
-  spreads the top's registers over 80.7 ps, against 528.4 ps and 36.1 ps
-  for the stock tree (release 1.1: 518.7 ps, skew 81.9 ps).
-* The memories are clocked 4.8 to 20.1 ps ahead of their registers at FF,
-  less than release 1.1's 13.7 to 34.2 ps, and the bank reads keep
-  +21.5 ps of setup in the flow.
-* The grade's recovered levels were not run under the release bars, and
-  its hand-off views were not written.
+Open for the grade (`signoff/pending`, run 017):
 
-The grade's closed top, routed in run 014, is drawn in
-`doc/images/corr_top_1200_routed.png`.
+* In the router's timer, flat setup fails inside the tiles' accumulator
+  carry (-9.7 ps closed, -50.2 ps recovered). The timer adds 8 to
+  11 ps to each carry cell only while the top's scan-enable constant
+  reaches the tiles (`make clock-window`); OpenSTA, the gate, has no such
+  term and passes. Keeping the accumulators at their closed flavour in
+  the recovery still read -12.2 ps.
+* The trunk's insertion delay (593.1 ps at SS) and clock skew (69.2 ps)
+  stay above the stock tree's 529.4 and 38.7 ps, and 13 of the 17
+  memories are clocked less than 13.7 ps ahead of their registers at FF
+  (3.1 ps at the least).
+* On run 017's top, `row_smp` and `scan_in` reach some tiles 2.7 and
+  5.0 ps before the minimum input delay that the tile was closed with;
+  flat hold through them meets by 28.3 and 25.9 ps, on the tile's own
+  hold margin, but the constraint's margin of 5 ps is smaller than the
+  arrivals' drift between builds of the top.
+
+The grade's layouts are drawn in `doc/images/corr_top_1200_routed.png`
+(closed top), `doc/images/corr_top_1200_recovered.png` and
+`doc/images/corr_top_1200_vt_map.png` (recovered top and its Vt map).
 
 ## Status
 
