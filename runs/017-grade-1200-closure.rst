@@ -235,6 +235,13 @@ routing is +42.3 ps in the flow, and its recovery ended at +10.1 ps.
 6. Sign-off
 ===========
 
+The recovered top of this run is drawn below (``make GRADE=1200
+recovered-pictures``), with the trunk's buffers in the middle channel
+and up the column channels.
+
+.. image:: ../doc/images/corr_top_1200_recovered.png
+   :width: 480
+
 All four configurations ran whole with ``--record``; the excerpts are in
 ``signoff/reports/`` and the rows in ``runs/signoff.csv``::
 
