@@ -236,8 +236,7 @@ routing is +42.3 ps in the flow, and its recovery ended at +10.1 ps.
 ===========
 
 The recovered top of this run is drawn below (``make GRADE=1200
-recovered-pictures``), with the trunk's buffers in the middle channel
-and up the column channels.
+recovered-pictures``).
 
 .. image:: ../doc/images/corr_top_1200_recovered.png
    :width: 480
