@@ -915,12 +915,18 @@ $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_VIEW_DIR)/views.md5 $(TOP_DIR)/6_final.def
 $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_SS.lib ;
 
 # handoff_level LEVEL,LAYOUT_DIR,VIEW_DIR,SIGNOFF_RUN
+# The constraints read the grade's period from the environment, so their
+# copies get it written in.
 handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
     cp $(2)/6_final.gds $(3)/$(1).lef $(3)/$(1)_SS.lib $(3)/$(1)_FF.lib $(HANDOFF_DIR)/$(1)/ && \
     cp $(4)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1).v && \
     cp $(4)/parasitics/SS.spef $(HANDOFF_DIR)/$(1)/$(1)_SS.spef && \
     cp $(4)/parasitics/FF.spef $(HANDOFF_DIR)/$(1)/$(1)_FF.spef && \
-    cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+    for mode in func shift; do \
+        sed 's/$$::env(CLK_PERIOD_PS)/$(CLK_PERIOD_PS)/' constraints/$(1).$$mode.sdc \
+            > $(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc || exit 1; \
+        if grep -n 'env(' $(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc; then exit 1; fi; \
+    done
 
 .PHONY: handoff
 handoff: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_VIEWS)/$(TOP)_FF.lib
