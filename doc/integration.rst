@@ -20,51 +20,128 @@ after the threshold-voltage recovery, an ECO that only changes cells'
 masters between threshold voltages of one footprint (``eco/``). ``make
 signoff`` builds the closed levels, makes the recovered ones and signs them
 off with the release bars; ``make handoff`` then gathers each level's views
-into ``build/handoff/LEVEL/``. Nothing in the table is committed. Release
-1.1 is commit ``526b2e0``; its views come from run 012 (``runs/``), that
-commit's ``make signoff`` and ``make handoff`` from a clean checkout, for
-both ``corr_tile`` and ``corr_top``. Release 1.0 (commit ``9c28212``, run
-009) has the same pins, outline and constraints; release 1.1 differs in
-its clock tree, hold-repair cells and scan chain order inside the macro.
+into the grade's hand-off folder. Nothing in the table is committed.
 
-=====================  =========================  ==========  ====================================================
-View                   File in                    Corner      Source (run 012, commit ``526b2e0``)
-                       ``build/handoff/LEVEL/``
-=====================  =========================  ==========  ====================================================
-GDS                    ``6_final.gds``            none        the recovered layout, ``build/eco/LEVEL``
+Both speed grades are built from one checkout. The 1.1 GHz grade is the
+default (``make signoff``, ``make handoff``, views in
+``build/handoff/LEVEL/``), and ``GRADE=1200`` selects the 1.2 GHz grade
+(views in ``build/grade_1200/handoff/LEVEL/``). The releases and the runs
+that made their views are listed below.
+
+=======  ========  ===========  ============  ===========================================
+Release  Grade     Commit       Run           Views
+=======  ========  ===========  ============  ===========================================
+1.0      1.1 GHz   ``9c28212``  009           superseded by release 1.1
+1.1      1.1 GHz   ``526b2e0``  012           ``build/handoff/LEVEL/``
+1.2      1.1 GHz   ``136d75d``  012 (layouts  ``build/handoff/LEVEL/``
+                                equal, 018)
+1.2      1.2 GHz   ``136d75d``  018           ``build/grade_1200/handoff/LEVEL/``
+=======  ========  ===========  ============  ===========================================
+
+Release 1.2 adds the 1.2 GHz grade. Its 1.1 GHz grade is release 1.1's,
+since the layouts that the release's checkout builds for it are the same
+files as run 012's (run 018 gives the checksums). Release 1.0 has the same
+pins, outline and constraints as release 1.1, which differs in its clock
+tree, hold-repair cells and scan chain order inside the macro.
+
+Each level's hand-off folder holds the files below, for either grade.
+
+=====================  =========================  ==========  ===========================================
+View                   File in the hand-off       Corner      Source
+                       folder ``LEVEL/``
+=====================  =========================  ==========  ===========================================
+GDS                    ``6_final.gds``            none        the recovered layout, ``eco/LEVEL``
 LEF abstract           ``LEVEL.lef``              none        written from the recovered layout
 Liberty, SS            ``LEVEL_SS.lib``           SS          written from the recovered layout, SS alone
 Liberty, FF            ``LEVEL_FF.lib``           FF          written from the recovered layout, FF alone
 Netlist                ``LEVEL.v``                none        the recovered level's sign-off run
-Parasitics, SS         ``LEVEL_SS.spef``          SS          the recovered level's sign-off run (its extraction)
-Parasitics, FF         ``LEVEL_FF.spef``          FF          the recovered level's sign-off run (its extraction)
-Constraints by mode    ``LEVEL.func.sdc``,        all         ``constraints/``, modes ``func`` and ``shift``
-                       ``LEVEL.shift.sdc``
-=====================  =========================  ==========  ====================================================
+Parasitics, SS         ``LEVEL_SS.spef``          SS          the recovered level's sign-off run
+Parasitics, FF         ``LEVEL_FF.spef``          FF          the recovered level's sign-off run
+Constraints by mode    ``LEVEL.func.sdc``,        all         ``constraints/``, with the grade's period
+                       ``LEVEL.shift.sdc``                    written in
+=====================  =========================  ==========  ===========================================
 
 The Liberty views' timing is at the sign-off corners (SS: 0.63 V, 100 C;
 FF: 0.77 V, 0 C, as the kit's libraries give them); the Vt records' leakage
 is at TT. The parasitics at SS and FF are the same file: the kit has one
-set of RC rules, which serves the slow and the fast corner alike.
+set of RC rules, which serves the slow and the fast corner alike. The
+constraints read the mission period from ``CLK_PERIOD_PS`` in the build,
+so ``make handoff`` writes each copy with the grade's period in place
+(909 or 833 ps) and fails if a reference to the environment is left. The
+port budgets count from the mean clock arrival at the registers, which the
+constraints take from the sign-off command's ``at_mean_arrival``
+(``/opt/signoff/sdc.tcl``), so a tool that reads them needs that file or
+its own procedure of that name.
 
 The Vt mix and leakage records of both levels, before and after the
-recovery, are gathered into ``build/handoff/vt_records/closed`` (``make
-vt-mix`` on the closed levels' extraction runs) and
-``build/handoff/vt_records/recovered`` (``make vt-mix-vt`` on the recovered
-levels' sign-off runs), with leakage at TT; ``vt_records/summary.txt``
-adds the slacks at SS and FF in both modes before and after, and the
-recovered top's flat timing. Run 012 in ``runs/`` gives their figures.
+recovery, are gathered into ``vt_records/closed`` (``make vt-mix`` on the
+closed levels' extraction runs) and ``vt_records/recovered`` (``make
+vt-mix-vt`` on the recovered levels' sign-off runs) beside the levels'
+folders, with leakage at TT; ``vt_records/summary.txt`` adds the slacks at
+SS and FF in both modes before and after, and the recovered top's flat
+timing. Runs 012 and 018 in ``runs/`` give their figures.
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from the constraints without ``set_driving_cell``, so that its hold arcs
-carry the fast corner's delays. The top's views see the tiles through the
-recovered tile's own views, so the top's arcs through a tile rest on an
-abstract of it and are estimates against flat timing; ``make flat-timing``
-times the top flat with the tiles' own netlists and parasitics. The SRAM
-views of the platform are typical only, so every figure that rests on them
-(the SRAM pins' slacks, the register files' 3 mW) is an estimate.
+carry the fast corner's delays and no driver's delay. The top's views see
+the tiles through the recovered tile's own views, so the top's arcs
+through a tile rest on an abstract of it and are estimates against flat
+timing; ``make flat-timing`` times the top flat with the tiles' own
+netlists and parasitics. The SRAM views of the platform are typical only,
+so every figure that rests on them (the SRAM pins' slacks, the register
+files' 3 mW) is an estimate.
 
-2 Pins
+2 Speed grades
+==============
+
+The 1.2 GHz grade is the same design as the 1.1 GHz grade, cycle for cycle
+at every port, with ``clk`` at 0.833 ns in mode ``func``. The table gives
+what differs at the macro's boundary. The clock figures are those of the
+recovered top: the Liberty views' clock tree path to the registers (at
+the lowest input slew), and the sign-off command's mean clock latency over
+the top's registers, which the port budgets count from. Run 018 built
+both grades' views from release 1.2's checkout.
+
+=========================================  ======================  ======================
+Item                                       1.1 GHz grade           1.2 GHz grade
+=========================================  ======================  ======================
+``clk`` period in mode ``func``            0.909 ns                0.833 ns
+Outline, ``corr_top``                      405.216 x 486.000 um    405.216 x 486.000 um
+Outline, ``corr_tile``                     70.416 x 84.240 um      70.416 x 84.240 um
+Pin names, edges                           as section 3            the same
+Pin positions and layers                   own LEF                 own LEF (see below)
+M9 supply straps                           2.0 um, every 3 um      4.0 um, every 5 um
+Clock tree path, SS, min to max            412.4 to 571.1 ps       524.3 to 630.0 ps
+Clock tree path, FF, min to max            239.9 to 326.4 ps       307.1 to 371.1 ps
+Mean clock latency, SS                     518.7 ps (run 012)      593.1 ps (run 018)
+Port registers from the mean, SS (limit)   40.0 ps (45.5 ps)       30.6 ps (41.7 ps)
+Input delay, ``smp_*``                     360 ps                  360 ps
+Output delay, ``thr_*`` / ``cnt_*``        450 ps / 400 ps         450 ps / 400 ps
+``rst_n`` low                              8 cycles                8 cycles
+Power at SS with the workload              356.7 mW (run 012)      395.9 mW (run 018)
+=========================================  ======================  ======================
+
+The grades share one footprint: the outline, the pin names and the edge
+of every pin are the same. The pin placer sets each pin's position inside
+its group's range of the edge, so positions differ: at the top 783 of 940
+signal pins lie elsewhere in the 1.2 GHz grade (by 7.2 um in the median and
+at most 106 um) and 333 are on the other layer of their edge; in the tile
+164 of 234 moved, by at most 12.7 um, on the same layers. The chip must
+route to each grade from its own LEF. The port delays are the same
+absolute figures in both grades, since the neighbours' timing does not
+change, so the 1.2 GHz grade leaves the logic behind each port 76 ps less.
+
+The tile's views differ in the same way, and in the tile's minimum input
+delays. In the 1.2 GHz grade the top clocks the tiles a few picoseconds
+ahead of the heads, so the tile's constraints take each input group's
+minimum delay from the earliest arrival over the sixteen tiles at FF, less
+5 ps (Combahee-CORR Specification, section 11.5): ``rst_n`` 19 ps,
+``row_smp`` 17 ps, ``col_smp`` 11 ps, the scan inputs and ``fold`` 0 ps. The
+1.1 GHz grade's tile takes 0 ps for all of them. The tile's Liberty views
+carry these delays only through its hold arcs; they matter to a user of
+the tile alone, not to the chip, which sees ``corr_top``.
+
+3 Pins
 ======
 
 Signal pins sit on M4 and M6 on the west and east edges and on M5 and M7 on
@@ -84,22 +161,20 @@ Pins                                            Edge   Budget in mode ``func``
 ``scan_out``                                    north  3.0 ns in mode ``shift``
 ==============================================  =====  ===========================
 
-The budgets count from the mean clock arrival at the macro's port
+The budgets count from the mean clock arrival at the macro's
 registers, so the chip's clock must reach ``clk`` with the latency that the
 Liberty view gives.
 
-3 Clock, reset and modes
+4 Clock, reset and modes
 ========================
 
 ``clk`` runs at 1.1 GHz (0.909 ns) in mode ``func`` and at up to 100 MHz in
 mode ``shift``, with ``scan_en`` at 1. The 1.2 GHz grade runs ``clk`` at
-0.833 ns in mode ``func`` with the same pins, outline and budgets; its
-four configurations are signed off (run 017) and it has no hand-off views
-yet. ``rst_n`` is asynchronous at the pin
-and must stay low for at least 8 cycles of a running clock. After a scan
+0.833 ns in mode ``func`` (section 2). ``rst_n`` is asynchronous at the
+pin and must stay low for at least 8 cycles of a running clock. After a scan
 shift a reset must follow before functional use.
 
-4 Scan
+5 Scan
 ======
 
 The macro has 148 scan chains, each at most 500 flops long, between
@@ -110,7 +185,7 @@ output. The order of the flops along a chain follows the clock tree
 (Combahee-CORR Specification, section 8), so it can differ from one
 release to the next; the chains' ports and lengths stay the same.
 
-5 Power
+6 Power
 =======
 
 The static IR drop limit of 3% per rail is shared as 1.0% inside the tile
@@ -119,7 +194,7 @@ the M9 pins with no further drop counted against the macro. Each SRAM is
 taken at 3 mW. Power figures come from the sign-off runs at SS with the
 sustained workload's activity, and are recorded in ``runs/``.
 
-5.1 Bumps
+6.1 Bumps
 ---------
 
 The top's drop is judged with the supply fed through flip-chip bumps, and
