@@ -30,4 +30,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 015  both, flat in OpenSTA     +9.9 (flat)     0               +12.6 (FF)     as run 014  as run 014  1.2 GHz recovered; the router's timer -49.2 flat
 016  top, clock trial          +11.3 (stock)   0               +13.4 (FF)     0           not run     stock tree 4,946 hold cells; reworked trunk fails port skew
 017  both, 1.2 GHz closure     +10.1 (top)     0               +12.2 (FF)     0           0           7,732 um2 of top cells, 56,519 placed; flat +10.1
+018  both, release 1.2         +10.1 (top)     0               +12.2 (FF)     0           0           as run 017, same files; 1.1 GHz grade = run 012
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================
