@@ -145,7 +145,11 @@ and the model tests run by ``make ci`` and the long case by ``make
 test-long``. Those of DR-10 to DR-14 are the figures of run 011, whose
 layouts release 1.1 (commit ``526b2e0``, run 012) built again byte for
 byte, and those of DR-15 to DR-18 the 1.2 GHz grade's runs 013, 014 and
-017.
+017. Release 1.2's run 018 built the grade's closed and recovered layouts
+again from a clean checkout, byte for byte as in run 017, and signed off
+the recovered levels under the release bars, so the grade's figures below
+hold for release 1.2 (run 018 repeats the sign-off and own checks that
+give them).
 
 =====  ==========  ============================================================
 ID     State       Evidence

@@ -77,7 +77,36 @@ reset, where no closing update uses it. A mid-window settings stimulus was
 added to the ``servo`` case to answer it, and the mutant still passes, as the
 reasoning predicts. Coverage of lines and branches passes the 90% bars.
 
-4 Not covered
+4 Runs of the 1.2 GHz grade
+===========================
+
+The 1.2 GHz grade has the same RTL, model, bench and cases as the 1.1 GHz
+grade. Its design files give the sign-off command a period of 0.833 ns, so
+every bench run, gate-level run, coverage measure and mutant draw of the
+grade's configurations is made at that clock. The table lists the runs
+that cover the grade (``runs/``).
+
+============================================  ===================================================
+Check                                         Runs of the grade
+============================================  ===================================================
+Bench on the RTL, coverage, mutants, lock     whole runs of all four configurations (run 017);
+                                              the recovered levels under the release bars, with
+                                              the locked bench and cases (run 018)
+Bench on the netlists (gate level)            runs 017 and 018, both levels
+Equivalence of the final netlists             runs 017 and 018, both levels
+Scan shift through every chain                closed and recovered layouts (run 017), recovered
+                                              layouts (run 018)
+Four-state and random-start reset             runs 017 and 018 (the RTL is that of the 1.1 GHz
+                                              grade)
+Flat timing, OpenSTA                          runs 015, 017 and 018, both modes, SS and FF
+Flat timing, the router's timer               runs 017 and 018; fails inside the tiles, listed
+                                              as open in ``signoff/pending``
+Throughput and latency                        bench ``workload`` at 0.833 ns: 9 cycles, 1,000
+                                              words per 1,000 cycles (runs 017 and 018)
+Tile through placement, early sign-off        every landing (CI), with the floorplan check
+============================================  ===================================================
+
+5 Not covered
 =============
 
 The items below are not covered by simulation, and are listed here with

@@ -12,10 +12,9 @@ two thresholds of each of its 128 quantizers. It is a hard macro on ASAP7
 clocked at 1.1 GHz, built as sixteen copies of one hardened tile
 (`corr_tile`) under a top level (`corr_top`) that holds the capture and
 distribution of the 512 sample bits, the quantizer counters, the servo, 16
-sum banks, the configuration decoder and the east output. A second speed
-grade of the same block, at 1.2 GHz, has its four configurations
-closed to sign-off and awaits its release (section 1.2 GHz speed grade
-below).
+sum banks, the configuration decoder and the east output. Release 1.2
+adds a second speed grade of the same block, at 1.2 GHz (section Release
+1.2 below).
 
 ![Release 1.1: the recovered top, routed, with its sixteen tiles](doc/images/corr_top_recovered.png)
 
@@ -36,6 +35,102 @@ registers and timing at the pins). `doc/design_review.rst` lists the review
 findings with the tests that cover them, `doc/verification.rst` the bench
 and its coverage, `doc/integration.rst` the views and pins for chip
 integration, and `runs/` the implementation runs.
+
+## Release 1.2
+
+Release 1.2 is commit `136d75d`. It holds two speed grades of the same
+block, built from one checkout with the same RTL, bench, cases and port
+delays.
+
+| Grade | For | Build | State |
+|---|---|---|---|
+| 1.1 GHz | the mission's front end at 2.2 GS/s; the default build | `make signoff`, in `build/` | release 1.1, unchanged: its layouts built from this commit equal run 012's by checksum (run 018) |
+| 1.2 GHz | a front end that samples at 2.4 GS/s (`clk` at 0.833 ns) | `make GRADE=1200 signoff`, in `build/grade_1200` | both recovered levels SIGNOFF PASS under the release bars (run 018); one own check open (below) |
+
+The grade's release run is run 018 (`runs/018-release-1.2.rst`). In a
+clean checkout of `136d75d` with an empty build folder and the machine to
+itself, `make GRADE=1200 THREADS=8 TOP_SIGNOFF_JOBS=4 signoff` built both
+levels from their sources, applied the Vt recovery, ran the closed levels'
+extraction runs and signed off the recovered levels with `--release` and
+the locked bench and cases:
+
+    SIGNOFF PASS corr_tile_1200_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corr_top_1200_vt: 31 passed; not applicable: antenna, rebuilt, faults
+
+The run took 2 h 7 min, and the machine's used memory peaked at 44.7 GB
+while the recovered top's sign-off ran four checks at once. Of the
+project's own checks, flat timing in OpenSTA, scan shift, the four-state
+and random-start reset, clock measures, the IR drop at the three shifted
+bump alignments, the hold-repair cells and the Vt mix passed; flat timing
+in the router's timer failed, as listed below, so the make ended with
+status 2. The grade's DEFs and its top's GDS are the same files as those
+signed off in run 017, and the 1.1 GHz grade's, built from the same commit in a
+second clean clone, are release 1.1's (run 012) by checksum.
+
+`make GRADE=1200 handoff` then gathered the grade's views
+(`doc/integration.rst`, sections 1 and 2). The grade shares the 1.1 GHz
+grade's outline, pin names and pin edges, but the pins' positions along
+each edge differ, so each grade has its own LEF.
+
+The table gives the 1.2 GHz grade's figures against its targets, from run
+018 (recovered levels unless a row says otherwise).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +19.9 ps, top +10.1 ps, flat +10.1 ps (OpenSTA); flat in the router's timer -50.2 ps (open) | run 018 |
+| Hold at SS and FF | slack >= 0 | tile +12.4 ps, top +12.2 ps, flat +12.2 ps (FF) | run 018 |
+| Closed levels, setup / hold | slack >= 0 | tile +33.3 / +12.4 ps, top +34.6 / +12.4 ps | run 017, same layouts |
+| Port-register skew at SS | within 41.7 ps of the mean | 30.6 ps | run 018, sign-off `clocks` |
+| Latency and count words | <= 11 cycles, >= 1,000 per 1,000 cycles | 9 cycles, 1,000 | bench `workload` at 0.833 ns, run 018 |
+| Outline | tile 5,932 um2, top 196,935 um2 (goals) | tile 70.416 x 84.240 um, top 405.216 x 486.000 um, as the 1.1 GHz grade | run 018, sign-off `goals` |
+| Utilization | tile 58%, top 54% | tile 58.65%, top 55.47% routed | run 018 |
+| Layers | tile M1-M6, top M7, power M8-M9 | as specified, 0 router and 0 DRC violations | run 018 |
+| Static IR drop at SS | tile 1.0%, top 2.0% at four bump alignments | tile 0.44%; top 1.33% at the nominal alignment, 1.78% at the worst of the four | run 018 |
+| Scan chains | <= 500 flops, within partition | tile 8 of 418 to 419 flops; 148 chains flushed through the top's ports | run 018 (`make scan-shift`) |
+| Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 12.8% / 69.9%, top 2.7% / 95.5% (closed: 25.0% / 52.1%, 17.2% / 74.8%) | run 018 |
+| TT leakage of own cells | recorded | tile 30.1 uW (closed 49.4), top 30.1 uW (closed 131.6) | run 018 (`runs/018-vt-records.txt`) |
+| Power at SS, workload | top <= 400 mW (goal) | top 395.9 mW, tile 11.66 mW | run 018 |
+| Hold-repair cells | top <= 4,500, tile <= 300 | top 4,290, tile 284 | run 018 (`make hold-buffers`) |
+| Sign-off, recovered levels | SIGNOFF PASS under the release bars | both | run 018 |
+| Sign-off, closed levels | SIGNOFF PASS | both, whole runs | run 017 |
+| Own checks | all pass | all but flat timing in the router's timer | run 018 |
+
+Open for the 1.2 GHz grade (`signoff/pending` and run 018):
+
+* In the router's timer, flat setup fails inside the tiles' accumulator
+  carry (-50.2 ps at SS on 140 endpoints recovered, -9.7 ps closed). The
+  timer adds 8 to 11 ps to each carry cell only while the top's
+  scan-enable constant reaches the tiles (`make clock-window`, run 017);
+  OpenSTA, the sign-off command's timer and the gate, has no such term
+  and passes. Keeping the accumulators at their closed flavour in the
+  recovery still read -12.2 ps. `make GRADE=1200 signoff` therefore ends
+  with a failure status, and the 1.2 GHz grade of release 1.2 is not
+  signed off as a whole: both levels pass the sign-off command, and this
+  own check stays open.
+* The trunk's insertion delay (593.1 ps at SS) and clock skew (69.2 ps)
+  stay above the stock tree's 529.4 and 38.7 ps, and 13 of the 17
+  memories are clocked less than 13.7 ps ahead of their registers at FF
+  (3.1 ps at the least).
+* `row_smp` and `scan_in` reach some tiles 2.7 and 5.0 ps before the
+  minimum input delay that the tile was closed with; flat hold through
+  them meets by 28.3 and 25.9 ps, on the tile's own hold margin, but the
+  constraint's margin of 5 ps is smaller than the arrivals' drift between
+  builds of the top.
+* The pins' positions differ from the 1.1 GHz grade's (783 of the top's
+  940 signal pins, by 7.2 um in the median), so a chip cannot swap one
+  grade for the other without routing to the new LEF.
+* The closed levels' whole sign-off runs are run 017's (SIGNOFF PASS on
+  the same layouts by checksum); run 018 ran only their extraction runs.
+* As in the 1.1 GHz grade, the DRC deck runs on a sample of each die's
+  windows (36 of the tile's 72, 402 of the top's 2,009), the kit has no
+  antenna rules, and the SRAM figures rest on typical-only views and are
+  estimates.
+
+The grade's closure is recorded in runs 013 (trial), 014 (first pass and
+freeze), 015 (flat timing in OpenSTA), 016 (clock trial) and 017
+(closure). Its layouts are drawn in `doc/images/corr_top_1200_routed.png`
+(closed top), `doc/images/corr_top_1200_recovered.png` and
+`doc/images/corr_top_1200_vt_map.png` (recovered top and its Vt map).
 
 ## Release 1.1
 
@@ -68,8 +163,9 @@ hold-repair bounds among them. Against release 1.0, the top's hold-repair
 cells fell from 9,151 to 2,256 and the tile's from 560 to 291, the top's
 placed cells from 62,912 to 53,175 and its cell area by 7.4%, its power at
 SS from 360.4 to 356.7 mW and its leakage from 2.376 to 2.358 mW. The
-commits after `526b2e0` add that run's records and change no source,
-constraint, flow script or configuration.
+commits after `526b2e0` add that run's records and then the 1.2 GHz
+grade, whose changes leave the 1.1 GHz grade's layouts the same files
+(run 018).
 
 ## Release 1.0
 
@@ -77,85 +173,11 @@ Release 1.0 is commit `9c28212` and stays buildable from it; run 009
 (`runs/009-release.rst`) is its release run, with both recovered levels
 SIGNOFF PASS under the release bars.
 
-## 1.2 GHz speed grade
-
-A second speed grade runs `clk` at 1.2 GHz (0.833 ns) for a front end that
-samples at 2.4 GS/s, with the same function cycle for cycle, the same
-bench and cases, the same port delays and every other limit of the 1.1 GHz
-grade (specification, section 11). `make GRADE=1200` builds it in
-`build/grade_1200` and runs its own sign-off configurations
-(`signoff/corr_tile_1200.toml`, `corr_top_1200.toml` and their `_vt`
-recovered ones). Release 1.1 stays the signed-off release and the default
-build, and its layouts, rebuilt after the grade's changes, equal run 012's
-byte for byte.
-
-The grade's RTL and outline (those of release 1.1) were frozen at its
-first full pass (run 014). Its closure is run 017 (record
-`runs/017-grade-1200-closure.rst`): layouts of commit `5991e08`, the
-tile's sign-off budgets of `b81b74d`, and the tops' sign-off runs from
-commit `0c01613`, with the clock trial of run 016 and the flat timing in
-OpenSTA of run 015. The tile now takes minimum input delays per port
-group from the top's measured arrivals, the flat timing gate runs in
-OpenSTA, the sign-off command's timer, and the top keeps run 014's clock
-trunk, since the stock tree leaves the top with 4,946 hold-repair cells
-against 4,500 (run 016).
-
-The table gives the grade's figures against its targets, from run 017
-(recovered levels unless a row says otherwise).
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Setup at SS, mode func | 0.833 ns, slack >= 0 | tile +19.9 ps, top +10.1 ps, flat +10.1 ps (OpenSTA); flat in the router's timer -50.2 ps (open) | run 017 |
-| Hold at SS and FF | slack >= 0 | tile +12.4 ps, top +12.2 ps, flat +12.2 ps (FF) | run 017 |
-| Closed levels, setup / hold | slack >= 0 | tile +33.3 / +12.4 ps, top +34.6 / +12.4 ps | run 017 |
-| Port-register skew at SS | within 41.7 ps of the mean | 30.6 ps | run 017, sign-off `clocks` |
-| Latency and count words | <= 11 cycles, >= 1,000 per 1,000 cycles | 9 cycles, 1,000 | bench `workload` at 0.833 ns |
-| Outline | tile 5,932 um2, top 196,935 um2 (goals) | tile 70.416 x 84.240 um, top 405.216 x 486.000 um | sign-off `goals` |
-| Static IR drop at SS | tile 1.0%, top 2.0% at four bump alignments | tile 0.44%; top 1.33% at the nominal alignment, 1.78% at the worst of the four | run 017 |
-| Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 12.8% / 69.9%, top 2.7% / 95.5% (closed: 25.0% / 52.1%, 17.2% / 74.8%) | run 017 |
-| TT leakage of own cells | recorded | tile 30.1 uW (closed 49.4), top 30.1 uW (closed 131.6) | run 017 |
-| Power at SS, workload | top <= 400 mW (goal) | top 395.9 mW, tile 11.66 mW | run 017 |
-| Hold-repair cells | top <= 4,500, tile <= 300 | top 4,290, tile 284 | run 017 |
-| Sign-off | SIGNOFF PASS on all four configurations | all four, whole runs (below) | run 017 |
-
-Whole sign-off runs of run 017, each with its own output folder:
-
-* `corr_tile_1200` and `corr_tile_1200_vt`: SIGNOFF PASS (27 and 28
-  passed), the die-area goal included.
-* `corr_top_1200_vt`: SIGNOFF PASS (30 passed), `drc` and `ir` included.
-* `corr_top_1200`: SIGNOFF PASS (29 passed), `drc` included.
-
-A fresh clone of commit `dfaf224` rebuilt the grade's closed and
-recovered DEFs and GDS byte for byte as signed off. The release bars
-(`--release`) were not applied to the grade yet, and its hand-off views
-were not written; both belong to release 1.2.
-
-Open for the grade (`signoff/pending`, run 017):
-
-* In the router's timer, flat setup fails inside the tiles' accumulator
-  carry (-9.7 ps closed, -50.2 ps recovered). The timer adds 8 to
-  11 ps to each carry cell only while the top's scan-enable constant
-  reaches the tiles (`make clock-window`); OpenSTA, the gate, has no such
-  term and passes. Keeping the accumulators at their closed flavour in
-  the recovery still read -12.2 ps.
-* The trunk's insertion delay (593.1 ps at SS) and clock skew (69.2 ps)
-  stay above the stock tree's 529.4 and 38.7 ps, and 13 of the 17
-  memories are clocked less than 13.7 ps ahead of their registers at FF
-  (3.1 ps at the least).
-* On run 017's top, `row_smp` and `scan_in` reach some tiles 2.7 and
-  5.0 ps before the minimum input delay that the tile was closed with;
-  flat hold through them meets by 28.3 and 25.9 ps, on the tile's own
-  hold margin, but the constraint's margin of 5 ps is smaller than the
-  arrivals' drift between builds of the top.
-
-The grade's layouts are drawn in `doc/images/corr_top_1200_routed.png`
-(closed top), `doc/images/corr_top_1200_recovered.png` and
-`doc/images/corr_top_1200_vt_map.png` (recovered top and its Vt map).
-
 ## Status
 
-The lists below are those of release 1.1, the 1.1 GHz grade; the 1.2 GHz
-grade's closed and open items are given in its own section above.
+The lists below are those of the 1.1 GHz grade, release 1.1, which
+release 1.2 keeps unchanged; the 1.2 GHz grade's closed and open items are
+given in section Release 1.2 above.
 
 Closed:
 
@@ -258,8 +280,11 @@ a second figure that must pass too), scan shift, four-state reset, clock
 measures, the top's IR drop at three more alignments of the bump array
 (`make ir-alignments`), the hold-repair cells against each level's bound
 (`make hold-buffers`), and the Vt mix and leakage after the recovery and
-before it. It fails if any part fails, and needs the machine to itself
-with about 25 GB of free memory. The release bars compare each level's main
+before it. It fails if any part fails, and needs the machine to itself:
+with the top's sign-off at four checks at once (`TOP_SIGNOFF_JOBS=4`) the
+grade's release run used up to 44.7 GB (run 018), and the default of three
+uses less. `make GRADE=1200 signoff` does the same for the 1.2 GHz grade,
+and `make GRADE=1200 handoff` gathers its views. The release bars compare each level's main
 figures with `runs/signoff.csv`, which a release run can't write: after a
 change that moves them, `make record-vt` renews the recovered levels' rows
 and `make record-frozen` the closed levels', each from a whole run of the
