@@ -137,9 +137,11 @@ ahead of the heads, so the tile's constraints take each input group's
 minimum delay from the earliest arrival over the sixteen tiles at FF, less
 5 ps (Combahee-CORR Specification, section 11.5): ``rst_n`` 19 ps,
 ``row_smp`` 17 ps, ``col_smp`` 11 ps, the scan inputs and ``fold`` 0 ps. The
-1.1 GHz grade's tile takes 0 ps for all of them. The tile's Liberty views
-carry these delays only through its hold arcs; they matter to a user of
-the tile alone, not to the chip, which sees ``corr_top``.
+1.1 GHz grade's tile takes 0 ps for all of them. The tile's hold repair
+counted on these delays, so the hold arcs of its Liberty views at those
+pins ask for later data than the 1.1 GHz grade's tile does (at FF, a hold
+requirement of 44.6 ps against 28.3 ps at ``row_smp[3]``). This matters
+to a user of the tile alone, not to the chip, which sees ``corr_top``.
 
 3 Pins
 ======
