@@ -95,6 +95,17 @@ The table gives the 1.2 GHz grade's figures against its targets, from run
 | Sign-off, closed levels | SIGNOFF PASS | both, whole runs | run 017 |
 | Own checks | all pass | all but flat timing in the router's timer | run 018 |
 
+Closed for the 1.2 GHz grade:
+
+* The recovered tile and top are signed off under the release bars (run
+  018), and the closed tile and top by whole runs (run 017), on the same
+  layouts.
+* Every target in the table above is met, apart from the router's flat
+  figure below, with OpenSTA's flat timing passing in both modes at SS
+  and FF.
+* The hand-off views are built by `make GRADE=1200 handoff` and described
+  in `doc/integration.rst`.
+
 Open for the 1.2 GHz grade (`signoff/pending` and run 018):
 
 * In the router's timer, flat setup fails inside the tiles' accumulator
