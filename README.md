@@ -86,7 +86,7 @@ The table gives the 1.2 GHz grade's figures against its targets, from run
 | Utilization | tile 58%, top 54% | tile 58.65%, top 55.47% routed | run 018 |
 | Layers | tile M1-M6, top M7, power M8-M9 | as specified, 0 router and 0 DRC violations | run 018 |
 | Static IR drop at SS | tile 1.0%, top 2.0% at four bump alignments | tile 0.44%; top 1.33% at the nominal alignment, 1.78% at the worst of the four | run 018 |
-| Scan chains | <= 500 flops, within partition | tile 8 of 418 to 419 flops; 148 chains flushed through the top's ports | run 018 (`make scan-shift`) |
+| Scan chains | <= 500 flops, within partition | tile 8 of 418 to 419 flops, top 20 of 432 to 433; 156 flushed: the tile's 8 alone, and the top's 148 through its ports (128 in the tiles) | run 018 (`make scan-shift`) |
 | Vt mix, each level | SLVT <= 28%, RVT >= 35% | tile 12.8% / 69.9%, top 2.7% / 95.5% (closed: 25.0% / 52.1%, 17.2% / 74.8%) | run 018 |
 | TT leakage of own cells | recorded | tile 30.1 uW (closed 49.4), top 30.1 uW (closed 131.6) | run 018 (`runs/018-vt-records.txt`) |
 | Power at SS, workload | top <= 400 mW (goal) | top 395.9 mW, tile 11.66 mW | run 018 |
