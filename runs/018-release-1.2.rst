@@ -193,8 +193,8 @@ drop is 0.43% and 0.44% of its 1.0%.
   item ``flat-timing-1200`` of ``signoff/pending`` (run 017, section 2),
   the same figure as in run 017.
 * Scan shift: the tile's 8 chains (418 or 419 flops) alone, and the top's
-  148 through its ports, 128 of them through the tiles; all 3,346 tile
-  scan flops on a chain.
+  148 through its ports, 128 of them through the tiles and its own 20
+  (432 or 433 flops); all 3,346 tile and 8,656 top scan flops on a chain.
 * Reset: the four-state run and two random-start runs, no unknown output.
 * Clock measures, 0 of 6 sessions failed: mean insertion at SS 593.3 ps
   (FF 340.3 ps) over the top's 8,656 registers; the memories 3.1 to
