@@ -45,7 +45,7 @@ delays.
 | Grade | For | Build | State |
 |---|---|---|---|
 | 1.1 GHz | the mission's front end at 2.2 GS/s; the default build | `make signoff`, in `build/` | release 1.1, unchanged: its layouts built from this commit equal run 012's by checksum (run 018) |
-| 1.2 GHz | a front end that samples at 2.4 GS/s (`clk` at 0.833 ns) | `make GRADE=1200 signoff`, in `build/grade_1200` | both recovered levels SIGNOFF PASS under the release bars (run 018); one own check open (below) |
+| 1.2 GHz | a front end that samples at 2.4 GS/s (`clk` at 0.833 ns) | `make GRADE=1200 signoff`, in `build/grade_1200` | not signed off as a whole: both recovered levels SIGNOFF PASS under the release bars (run 018), and one own check, flat timing in the router's timer, fails (below) |
 
 The grade's release run is run 018 (`runs/018-release-1.2.rst`). In a
 clean checkout of `136d75d` with an empty build folder and the machine to
