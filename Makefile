@@ -83,7 +83,7 @@ TOP_CLOCK_LIBS := flow/lib/clock_trunk.tcl
 TILE_FLOW := flow/$(TILE)/setup.tcl $(filter-out $(FLOW_READERS) $(TOP_CLOCK_LIBS),$(wildcard flow/lib/*.tcl)) $(PNR_HOOKS)
 
 $(call stamp,$(TILE_DIR)/1_synth.md5,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,)
-$(call stamp,$(TILE_DIR)/2_floorplan.md5,$(TILE_SDC) $(TILE_FLOW) flow/$(TILE)/floorplan.tcl,)
+$(call stamp,$(TILE_DIR)/2_floorplan.md5,$(TILE_SDC) $(TILE_FLOW) flow/$(TILE)/floorplan.tcl flow/$(TILE)/pin_plan.txt,)
 $(call stamp,$(TILE_DIR)/3_place.md5,$(TILE_SDC) $(TILE_FLOW) flow/$(TILE)/place.tcl,)
 $(call stamp,$(TILE_DIR)/4_cts.md5,$(TILE_SDC) $(TILE_FLOW) flow/$(TILE)/clock.tcl,)
 $(call stamp,$(TILE_DIR)/5_1_grt.md5,$(TILE_SDC) $(TILE_FLOW) flow/$(TILE)/route.tcl,)
@@ -197,6 +197,7 @@ signoff-tile: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
 
 include flow/corr_top.mk
 include eco/eco.mk
+include flow/pin_plan.mk
 
 # ============================================================================
 # Checks
@@ -217,6 +218,21 @@ check-place:
 	        || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# The spare flops are the only registers that may be unclocked. A copy of
+# the placed tile with one scan flop's clock tied low must fail.
+PLACE_SELFTEST := $(TILE_DIR)/check_place_selftest
+
+check-place-selftest:
+	rm -rf $(PLACE_SELFTEST)
+	mkdir -p $(PLACE_SELFTEST)
+	CHECK_DESIGN=$(TILE) CHECK_STAGE=3_place FAULT_DB=$(PLACE_SELFTEST)/3_place.odb \
+	    $(call run_pnr,flow/lib/check_unclocked_fault.tcl,$(PLACE_SELFTEST)/fault.log)
+	if CHECK_DESIGN=$(TILE) CHECK_STAGE=3_place CHECK_SDC=$(TILE_SDC) CHECK_DB=$(PLACE_SELFTEST)/3_place.odb \
+	        $(call run_check,flow/lib/check_stage.tcl,$(PLACE_SELFTEST)/check.log); then \
+	    echo "a scan flop with its clock tied low passed"; false; fi
+	grep -q '^FAIL  unclocked func *1 registers other than the spares' $(PLACE_SELFTEST)/check.log
+	@echo "the stage check failed on an unclocked flop that is not a spare, as it must"
 
 # ----------------------------------------------------------------------------
 # Placed tile against the RTL
@@ -277,7 +293,7 @@ check-floorplan-selftest:
 	grep -q '^FAIL  input' $(SELFTEST_DIR)/missing.log
 	@echo "the floorplan check failed on both bad inputs, as it must"
 
-.PHONY: check-place equiv check-floorplan check-floorplan-top check-floorplan-selftest
+.PHONY: check-place check-place-selftest equiv check-floorplan check-floorplan-top check-floorplan-selftest
 
 # ============================================================================
 # Long test
@@ -648,7 +664,8 @@ clock-report-selftest:
 # The project's own checks then read the recovered levels' sign-off runs:
 # flat timing in OpenSTA and in the router's timer, scan shift, reset from
 # an unknown state, clock measures, the IR drop at shifted bump alignments,
-# the hold-repair cells against each level's bound, and the Vt mix and
+# the hold-repair cells against each level's bound, every layout's pins
+# against the level's pin plan, and the Vt mix and
 # leakage after the recovery and, from the extraction runs of the closed
 # levels, before it.
 # Every part runs, and the target fails if any part failed.
@@ -658,7 +675,7 @@ clock-report-selftest:
 OWN_CHECKS      := flat-timing flat-timing-pnr scan-shift reset-x vt-mix clock-report ir-alignments
 RELEASE_FLAGS   := --release
 RELEASE_CHECKS  := flat-timing flat-timing-pnr scan-shift reset-x clock-report ir-alignments
-RELEASE_CHECKS  += hold-buffers
+RELEASE_CHECKS  += hold-buffers pin-plan-check
 RELEASE_OWN     := TILE_RUN=$(BUILD_ROOT)/signoff/$(TILE)_vt TOP_RUN=$(BUILD_ROOT)/signoff/$(TOP)_vt \
     OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=$(TOP_VT_CONFIG) \
     IR_DEF=$(ECO_TOP_DIR)/6_final.def IR_NEEDS="$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds" \
@@ -691,6 +708,7 @@ signoff:
 	$(MAKE) --no-print-directory views || failed=1; \
 	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_FLAGS="$(RELEASE_FLAGS)" signoff-tile-vt top-finish || failed=1; \
 	$(MAKE) --no-print-directory SIGNOFF_FLAGS="$(RELEASE_FLAGS)" signoff-top-vt || failed=1; \
+	$(MAKE) --no-print-directory $(ECO_TOP_VIEWS)/$(TOP).lef || failed=1; \
 	for check in $(RELEASE_CHECKS); do \
 	    $(MAKE) --no-print-directory $(RELEASE_OWN) $$check || failed=1; \
 	done; \
@@ -950,8 +968,8 @@ handoff: $(ECO_TILE_ALL) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS)/$(TOP).lef 
 CI_DIR    := build/ci
 CI_TREE   := $(CI_DIR)/tree
 CI_GROUPS := lock,design,bench,mutants,coverage
-CI_STEPS  := model cases function-tile function-top tile-flow equivalence early-tile \
-    top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest \
+CI_STEPS  := model cases function-tile function-top tile-flow place-selftest equivalence early-tile \
+    top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest pin-plan-selftest \
     tile-flow-1200 early-tile-1200
 
 ci:
@@ -998,7 +1016,11 @@ ci-function-top:
 # ----------------------------------------------------------------------------
 ci-tile-flow:
 	$(MAKE) -C $(CI_TREE) place check-place
+	python3 scripts/pin_plan.py check --plan $(TILE_PIN_PLAN) --def $(CI_TREE)/$(TILE_DIR)/3_place.def
 	cat $(CI_TREE)/$(TILE_DIR)/reports/3_place_summary.rpt
+
+ci-place-selftest:
+	$(MAKE) -C $(CI_TREE) check-place-selftest
 
 ci-equivalence:
 	$(MAKE) -C $(CI_TREE) equiv
@@ -1009,6 +1031,7 @@ ci-equivalence:
 ci-top-flow:
 	$(MAKE) -C $(CI_TREE) top
 	$(call check_synth_log,$(CI_TREE)/$(TOP_DIR)/logs/1_synth.log)
+	python3 scripts/pin_plan.py check --plan $(TOP_PIN_PLAN) --def $(CI_TREE)/$(TOP_DIR)/3_place.def
 	cat $(CI_TREE)/$(TOP_DIR)/reports/3_place_summary.rpt
 
 # ----------------------------------------------------------------------------
@@ -1034,6 +1057,7 @@ ci-early-top:
 # is left out, to keep CI near 20 minutes.
 ci-tile-flow-1200:
 	$(MAKE) -C $(CI_TREE) GRADE=1200 place check-place
+	python3 scripts/pin_plan.py check --plan $(TILE_PIN_PLAN) --def $(CI_TREE)/build/grade_1200/$(TILE)/3_place.def
 	cat $(CI_TREE)/build/grade_1200/$(TILE)/reports/3_place_summary.rpt
 
 ci-early-tile-1200:
@@ -1056,5 +1080,13 @@ ci-floorplan-top:
 # ----------------------------------------------------------------------------
 ci-hold-selftest:
 	$(MAKE) -C $(CI_TREE) hold-buffers-selftest
+
+# ----------------------------------------------------------------------------
+# Pin plan
+# ----------------------------------------------------------------------------
+# The check must fail on a moved pin; the placed tile and top of the steps
+# above are held to their plans there.
+ci-pin-plan-selftest:
+	$(MAKE) -C $(CI_TREE) PIN_SELFTEST_DEF=$(TILE_DIR)/3_place.def PIN_SELFTEST_LEF= pin-plan-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))

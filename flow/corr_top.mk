@@ -30,7 +30,7 @@ TILE_VIEWS := $(TILE_VIEW_DIR)/$(TILE).lef $(foreach corner,SS TT FF,$(TILE_VIEW
 # The tile's views count by content, since the tile's own flow writes them
 # again on every run.
 $(call stamp,$(TOP_DIR)/1_synth.md5,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TILE_VIEW_DIR)/$(TILE)_SS.lib,$(TOP_RTL))
-$(call stamp,$(TOP_DIR)/2_floorplan.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl $(TILE_VIEWS),)
+$(call stamp,$(TOP_DIR)/2_floorplan.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pin_plan.txt $(TILE_VIEWS),)
 $(call stamp,$(TOP_DIR)/3_place.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/place.tcl,)
 $(call stamp,$(TOP_DIR)/4_cts.md5,$(TOP_SDC) $(TOP_FLOW) $(TOP_CLOCK_LIBS) flow/$(TOP)/clock.tcl,)
 $(call stamp,$(TOP_DIR)/5_1_grt.md5,$(TOP_SDC) $(TOP_FLOW) flow/$(TOP)/route.tcl,)

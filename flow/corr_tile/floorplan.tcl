@@ -61,36 +61,11 @@ pdngen
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Row r's band holds row byte r and column bytes 2r and 2r+1 on the west
-# edge. Row 0 is the southern band.
-set band [expr {($height - 2 * $margin) / 8}]
-for {set r 0} {$r < 8} {incr r} {
-    set low  [expr {$margin + $r * $band}]
-    set high [expr {$low + $band}]
-    set_io_pin_constraint -region left:$low-$high \
-        -pin_names [concat [bus_bits row_smp [expr {8 * $r}] 8] [bus_bits col_smp [expr {16 * $r}] 16]]
-}
-
-set middle [expr {$height / 2}]
-set_io_pin_constraint -region left:[expr {$middle - 1}]-[expr {$middle + 1}] \
-    -pin_names {clk rst_n fold}
-
-# The dump register sits at the middle of the east edge.
-set_io_pin_constraint -region right:[expr {$middle - 2 * $band}]-[expr {$middle + 2 * $band}] \
-    -pin_names [concat [bus_bits dump_re 0 11] [bus_bits dump_im 0 11]]
-
-# Chain k enters and leaves in stripe k of the core width.
-set stripe [expr {($width - 2 * $margin) / 8}]
-for {set k 0} {$k < 8} {incr k} {
-    set low  [expr {$margin + $k * $stripe}]
-    set high [expr {$low + $stripe}]
-    set_io_pin_constraint -region bottom:$low-$high -pin_names [list "scan_in\[$k\]"]
-    set_io_pin_constraint -region top:$low-$high    -pin_names [list "scan_out\[$k\]"]
-}
-set centre [expr {$width / 2}]
-set_io_pin_constraint -region bottom:[expr {$centre - 1}]-[expr {$centre + 1}] -pin_names scan_en
-
-place_pins -hor_layers M4 -ver_layers M5
+# Every pin stands where the routed tile of release 1.1 put it, so that both
+# grades share one footprint. Row r's band there holds row byte r and column
+# bytes 2r and 2r+1 on the west edge, the dump bits leave at the middle of
+# the east edge, and chain k enters and leaves in stripe k of the width.
+place_planned_pins flow/corr_tile/pin_plan.txt
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -23,6 +23,12 @@ global_placement -timing_driven -routability_driven -density 0.65
 scan_stitch 8 scan_in scan_out 500
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every cell of the tile lies within 25 um of a cluster of each kind.
+insert_spares 25 0
+
+# ----------------------------------------------------------------------------
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs

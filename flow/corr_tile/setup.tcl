@@ -17,7 +17,9 @@ set dont_use {
 }
 
 source flow/lib/stage.tcl
+source flow/lib/pin_plan.tcl
 source flow/lib/hold_repair.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/scan_order.tcl
+source flow/lib/spares.tcl

@@ -263,33 +263,14 @@ source flow/corr_top/pdn.tcl
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Samples, reset and clock enter on the west edge, the thresholds leave
-# there beside the servo, and the count words leave at the east edge.
-set middle [expr {$height / 2}]
-set_io_pin_constraint -region left:[expr {$middle - 2}]-[expr {$middle + 2}] -pin_names {clk rst_n}
-set_io_pin_constraint -region left:[expr {$middle - 40}]-[expr {$middle + 40}] \
-    -pin_names [concat thr_valid [bus_bits thr_index 0 7] [bus_bits thr_hi 0 10] [bus_bits thr_lo 0 10]]
-set_io_pin_constraint -region left:* \
-    -pin_names [concat [bus_bits smp_data 0 512] smp_strobe [bus_bits smp_side 0 32] smp_side_valid]
-set_io_pin_constraint -region right:[expr {$middle - 40}]-[expr {$middle + 40}] \
-    -pin_names [concat cnt_valid [bus_bits cnt_kind 0 2] [bus_bits cnt_data 0 64]]
-
-# A tile's eight chains enter on the south edge and leave on the north edge
-# within its column. The top's own chains do so over the west strip, and
-# are moved beside their end flops once the chains are stitched.
-dict for {t slot} $tile_slot {
-    set column [lindex $slot 0]
-    set x1 [expr {[tile_left $column] + 1}]
-    set x2 [expr {[tile_left $column] + $tile_width - 1}]
-    set_io_pin_constraint -region bottom:$x1-$x2 -pin_names [bus_bits scan_in [expr {8 * $t}] 8]
-    set_io_pin_constraint -region top:$x1-$x2    -pin_names [bus_bits scan_out [expr {8 * $t}] 8]
-}
-set_io_pin_constraint -region bottom:[expr {$core_left + 1}]-[expr {$array_left - 1}] -pin_names [bus_bits scan_in 128 20]
-set_io_pin_constraint -region top:[expr {$core_left + 1}]-[expr {$array_left - 1}]    -pin_names [bus_bits scan_out 128 20]
-set centre [expr {$width / 2}]
-set_io_pin_constraint -region bottom:[expr {$centre - 2}]-[expr {$centre + 2}] -pin_names scan_en
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Every pin stands where the routed top of release 1.1 put it, so that both
+# grades share one footprint. There the samples, reset and clock enter on
+# the west edge, the thresholds leave beside the servo, the count words
+# leave at the middle of the east edge, and each tile's chains enter on the
+# south edge and leave on the north edge within its column. The top's own
+# 20 chains enter and leave over the west strip, and the scan stitch starts
+# and ends each of them at its planned pins.
+place_planned_pins flow/corr_top/pin_plan.txt
 
 # ----------------------------------------------------------------------------
 # Scan flops

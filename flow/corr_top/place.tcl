@@ -26,66 +26,32 @@ global_placement -timing_driven -routability_driven -density 0.65
 # reset synchronizer's first stage.
 scan_stitch 20 scan_in scan_out 500 {*u_sync.meta*} 128
 
-# Each chain's pins move beside its first and last flop, on their edges.
-# A pin takes the nearest M5 track at least two tracks from every other M5
-# pin of its edge, since the tile chains' pins already stand there.
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set pitch  0.048
-set offset 0.012
+# ----------------------------------------------------------------------------
+# Revision cells and spare cells
+# ----------------------------------------------------------------------------
+# The 32 revision cells stand beside the configuration decoder and the reply
+# queue, and so do the clusters sized for the revision register's patch,
+# which holds one AOI22 and one inverter for each bit of the value.
+set patch_units {u_control.u_config. u_control.u_replies.}
+lassign [unit_centre $patch_units] unit_x unit_y
+insert_revision_cells 32 $unit_x $unit_y
 
-proc centre_x {inst} {
-    set box [$inst getBBox]
-    expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}
+set patch_mix {
+    inv   INVx2_ASAP7_75t_R    8
+    nand2 NAND2x1_ASAP7_75t_R  4
+    nor2  NOR2x1_ASAP7_75t_R   4
+    aoi22 AOI22x1_ASAP7_75t_R  8
+    oai22 OAI22x1_ASAP7_75t_R  8
+    xor2  XOR2x1_ASAP7_75t_R   1
+    buf   BUFx4_ASAP7_75t_R    1
+    dff   DFFHQNx1_ASAP7_75t_R 1
 }
+set patch_clusters {}
+foreach {dx dy} {-12 -12 12 -12 -12 12 12 12} {
+    lappend patch_clusters [list [expr {$unit_x + $dx}] [expr {$unit_y + $dy}] $patch_mix]
+}
+insert_spares 40 2.0 $patch_clusters
 
-proc edge_tracks {y moving} {
-    set tracks {}
-    foreach bterm [$::block getBTerms] {
-        if {$bterm eq $moving} continue
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "M5"} continue
-                if {abs(([$box yMin] + [$box yMax]) / 2.0 / $::dbu - $y) > 1} continue
-                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-                lappend tracks [expr {round(($x - $::offset) / $::pitch)}]
-            }
-        }
-    }
-    return $tracks
-}
-
-proc free_track {bterm x y} {
-    set taken [edge_tracks $y $bterm]
-    set wanted [expr {round(($x - $::offset) / $::pitch)}]
-    for {set step 0} {$step < 1000} {incr step} {
-        foreach track [list [expr {$wanted + $step}] [expr {$wanted - $step}]] {
-            set clear 1
-            foreach other $taken {
-                if {abs($other - $track) < 2} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
-                return [format %.3f [expr {$::offset + $track * $::pitch}]]
-            }
-        }
-    }
-    error "place: no free M5 track near x = $x um"
-}
-
-for {set port 128} {$port < 148} {incr port} {
-    set input  [$block findBTerm "scan_in\[$port\]"]
-    set output [$block findBTerm "scan_out\[$port\]"]
-    set first_flop [[lindex [[$input getNet] getITerms] 0] getInst]
-    set last_flop  [[[$output getNet] getFirstOutput] getInst]
-    place_pin -pin_name "scan_in\[$port\]" -layer M5 \
-        -location [list [free_track $input [centre_x $first_flop] 0] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$port\]" -layer M5 \
-        -location [list [free_track $output [centre_x $last_flop] $die_top] $die_top] -force_to_die_boundary
-}
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair

@@ -49,11 +49,13 @@ set macro_clock_placement [expr {$grade == 1200 ? "fed" : "beside"}]
 set m9_straps [expr {$grade == 1200 ? {4.0 1.0 10.0} : {2.0 1.0 6.0}}]
 
 source flow/lib/stage.tcl
+source flow/lib/pin_plan.tcl
 source flow/lib/hold_repair.tcl
 source flow/lib/macro_clock.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/scan_order.tcl
+source flow/lib/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree reports

@@ -32,8 +32,13 @@ proc some {names} {
 # ----------------------------------------------------------------------------
 # Stage
 # ----------------------------------------------------------------------------
+# CHECK_DB reads another copy of the stage, such as the self-test's.
 read_kit
-read_db $build_dir/$stage.odb
+if {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+} else {
+    read_db $build_dir/$stage.odb
+}
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -57,12 +62,48 @@ if {[catch {tee -quiet -file $sdc_log [list read_sdc $sdc_file]} message]} {
 # Unconstrained endpoints, unclocked registers, ports without delays,
 # loops and stray clocks
 set setup_log $build_dir/logs/check_${stage}_$mode.setup.log
+if {[info exists ::env(CHECK_DB)]} {
+    set setup_log [file rootname $::env(CHECK_DB)]_$mode.setup.log
+}
 set clean [tee -quiet -file $setup_log {check_setup -verbose}]
 set handle [open $setup_log]
-set warnings [lsearch -all -inline [split [read $handle] \n] "Warning:*"]
+set lines [split [read $handle] \n]
 close $handle
-result [expr {$clean == 1 && ![llength $warnings]}] "endpoints $mode" \
+
+# The spare flops have their clocks tied low and are the only registers
+# expected unclocked. The warning that lists them counts as clean only if
+# it names exactly their clock pins.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_dff_[0-9]+$} [$inst getName]]} {
+        lappend spare_clocks "[$inst getName]/CLK"
+    }
+}
+set warnings {}
+set unclocked {}
+set listing 0
+foreach line $lines {
+    if {[string match "Warning: There are * unclocked register/latch pins." $line]} {
+        set listing 1
+        continue
+    }
+    if {$listing && [regexp {^  (\S+)$} $line -> pin]} {
+        lappend unclocked $pin
+        continue
+    }
+    set listing 0
+    if {[string match "Warning:*" $line]} {
+        lappend warnings $line
+    }
+}
+set unexpected [lsort [lmap pin $unclocked { expr {$pin in $spare_clocks ? [continue] : $pin} }]]
+set clocked    [lsort [lmap pin $spare_clocks { expr {$pin in $unclocked ? [continue] : $pin} }]]
+result [expr {![llength $warnings] && ($clean == 1 || [llength $unclocked])}] "endpoints $mode" \
     [expr {[llength $warnings] ? [some $warnings] : "every endpoint constrained"}]
+result [expr {![llength $unexpected] && ![llength $clocked]}] "unclocked $mode" \
+    [expr {[llength $unexpected] ? "[llength $unexpected] registers other than the spares: [some $unexpected]" \
+        : [llength $clocked] ? "[llength $clocked] spare flops clocked: [some $clocked]" \
+        : "[llength $unclocked] registers, exactly the spare flops, whose clocks are tied low"}]
 
 # ----------------------------------------------------------------------------
 # Macros
