@@ -16,6 +16,8 @@ MAX_LENGTH = 500
 CHAIN = re.compile(r"^(PASS|FAIL)  chain (\d+)  (.*)$")
 LENGTH = re.compile(r"^length (\d+),")
 SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s+\S+\s*\(", re.M)
+OTHER_FLOP = re.compile(r"^\s*(?:ASYNC_)?DFF\w*_ASAP7_75t_\w+\s+\\?(\S+)\s*\(", re.M)
+SPARE_FLOP = "spare_"
 MODULE = re.compile(r"^module\s+(\w+)(.*?)^endmodule", re.M | re.S)
 
 
@@ -43,12 +45,24 @@ def read_chains(log):
     return chains, verdict
 
 
-def scan_flops(netlist, module):
+def module_flops(netlist, module):
+    """Count of scan flops and names of the other flops, or None without the module."""
     with open(netlist) as handle:
         for match in MODULE.finditer(handle.read()):
             if match.group(1) == module:
-                return len(SCAN_FLOP.findall(match.group(2)))
-    return None
+                return len(SCAN_FLOP.findall(match.group(2))), OTHER_FLOP.findall(match.group(2))
+    return None, []
+
+
+def judge_other_flops(name, others):
+    """Spare flops stay off the chains; any other flop must be a scan flop."""
+    spares = [cell for cell in others if cell.startswith(SPARE_FLOP)]
+    stray = sorted(cell for cell in others if not cell.startswith(SPARE_FLOP))
+    print(f"INFO  {name + ' spare flops':<28} {len(spares)} outside the chains")
+    return result(not stray, f"{name} flops off the chains",
+                  f"{len(stray)} non-scan {'flop' if len(stray) == 1 else 'flops'} besides the spares: "
+                  f"{', '.join(stray[:5])}" if stray
+                  else "none besides the spares")
 
 
 def judge_level(name, log, status, expected):
@@ -95,13 +109,15 @@ def main():
     # ------------------------------------------------------------------------
     ok, tile_lengths = judge_level("tile", args.tile_log, args.tile_status, range(TILE_CHAINS))
     try:
-        tile_flops = scan_flops(args.tile_netlist, "corr_tile")
+        tile_flops, tile_others = module_flops(args.tile_netlist, "corr_tile")
     except OSError as error:
         tile_flops = None
         print(error)
     on_chains = sum(tile_lengths.values())
     ok &= result(tile_flops is not None and on_chains == tile_flops, "tile flops on chains",
                  f"{on_chains} on the chains, {tile_flops} scan flops in the netlist")
+    if tile_flops is not None:
+        ok &= judge_other_flops("tile", tile_others)
 
     if args.top_log is None:
         print(f"scan shift: {'passed' if ok else 'failed'}")
@@ -123,7 +139,7 @@ def main():
                  else f"chains {astray[:5]} differ from their tile chain")
 
     try:
-        top_flops = scan_flops(args.top_netlist, "corr_top")
+        top_flops, top_others = module_flops(args.top_netlist, "corr_top")
     except OSError as error:
         top_flops = None
         print(error)
@@ -131,6 +147,8 @@ def main():
     ok &= result(top_flops is not None and on_chains == top_flops, "top flops on chains",
                  f"{on_chains} on chains {TOP_FIRST} to {TOP_FIRST + TOP_CHAINS - 1}, "
                  f"{top_flops} scan flops in the top's netlist")
+    if top_flops is not None:
+        ok &= judge_other_flops("top", top_others)
 
     print(f"scan shift: {'passed' if ok else 'failed'}")
     return 0 if ok else 1
