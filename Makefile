@@ -837,6 +837,8 @@ hold-buffers-selftest:
 	grep -q '^FAIL hold cells: cannot read' $(HOLD_TEST_DIR)/missing_top_5.log
 	@echo "the hold cell count failed on every bad input, as it must"
 
+include flow/spares.mk
+
 # ============================================================================
 # Path classes
 # ============================================================================
@@ -951,7 +953,7 @@ CI_DIR    := build/ci
 CI_TREE   := $(CI_DIR)/tree
 CI_GROUPS := lock,design,bench,mutants,coverage
 CI_STEPS  := model cases function-tile function-top tile-flow equivalence early-tile \
-    top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest \
+    top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest spare-selftest \
     tile-flow-1200 early-tile-1200
 
 ci:
@@ -1056,5 +1058,11 @@ ci-floorplan-top:
 # ----------------------------------------------------------------------------
 ci-hold-selftest:
 	$(MAKE) -C $(CI_TREE) hold-buffers-selftest
+
+# ----------------------------------------------------------------------------
+# Spare cell check
+# ----------------------------------------------------------------------------
+ci-spare-selftest:
+	$(MAKE) -C $(CI_TREE) spare-report-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
