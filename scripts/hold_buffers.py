@@ -17,6 +17,7 @@ REGISTER_MASTER = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
 MEMORY_MASTER = ("fakeregfile", "fakeram")
 TILE_MASTER = "corr_tile"
 SAMPLE_PORT = "smp_"
+ECO_CELLS = ("spare_", "revision_")
 MAX_DEPTH = 200
 
 TOP_CLASSES = [
@@ -384,11 +385,14 @@ def main():
     hold_names = set(holds)
     resized = collections.Counter(
         re.sub(r"\d+$", "", name) for name, master in instances.items()
-        if DELAY_MASTER.match(master) and name not in hold_names)
+        if DELAY_MASTER.match(master) and name not in hold_names and not name.startswith(ECO_CELLS))
     lines.append("")
     lines.append("Delay cells under other names (placed by other steps, sized by hold repair): %d%s" % (
         sum(resized.values()),
         (" (" + ", ".join("%s %d" % item for item in resized.most_common()) + ")") if resized else ""))
+    eco = collections.Counter(name.split("_")[0] for name in instances if name.startswith(ECO_CELLS))
+    lines.append("Spare and revision cells (no hold repair, left out): %d (spare %d, revision %d)" % (
+        sum(eco.values()), eco["spare"], eco["revision"]))
     lines.append("")
     lines.append("Units of the pins at the chains' ends, by class (the five largest):")
     for label, name in classes:
