@@ -855,6 +855,8 @@ hold-buffers-selftest:
 	grep -q '^FAIL hold cells: cannot read' $(HOLD_TEST_DIR)/missing_top_5.log
 	@echo "the hold cell count failed on every bad input, as it must"
 
+include flow/spares.mk
+
 # ============================================================================
 # Path classes
 # ============================================================================
@@ -970,6 +972,7 @@ CI_TREE   := $(CI_DIR)/tree
 CI_GROUPS := lock,design,bench,mutants,coverage
 CI_STEPS  := model cases function-tile function-top tile-flow place-selftest equivalence early-tile \
     top-flow early-top floorplan-tile floorplan-selftest floorplan-top hold-selftest pin-plan-selftest \
+    spare-selftest \
     tile-flow-1200 early-tile-1200
 
 ci:
@@ -1088,5 +1091,11 @@ ci-hold-selftest:
 # above are held to their plans there.
 ci-pin-plan-selftest:
 	$(MAKE) -C $(CI_TREE) PIN_SELFTEST_DEF=$(TILE_DIR)/3_place.def PIN_SELFTEST_LEF= pin-plan-selftest
+
+# ----------------------------------------------------------------------------
+# Spare cell check
+# ----------------------------------------------------------------------------
+ci-spare-selftest:
+	$(MAKE) -C $(CI_TREE) spare-report-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
