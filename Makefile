@@ -665,7 +665,8 @@ clock-report-selftest:
 # flat timing in OpenSTA and in the router's timer, scan shift, reset from
 # an unknown state, clock measures, the IR drop at shifted bump alignments,
 # the hold-repair cells against each level's bound, every layout's pins
-# against the level's pin plan, and the Vt mix and
+# against the level's pin plan, the spare cells' reach, ties and places
+# and their share of leakage, and the Vt mix and
 # leakage after the recovery and, from the extraction runs of the closed
 # levels, before it.
 # Every part runs, and the target fails if any part failed.
@@ -675,12 +676,14 @@ clock-report-selftest:
 OWN_CHECKS      := flat-timing flat-timing-pnr scan-shift reset-x vt-mix clock-report ir-alignments
 RELEASE_FLAGS   := --release
 RELEASE_CHECKS  := flat-timing flat-timing-pnr scan-shift reset-x clock-report ir-alignments
-RELEASE_CHECKS  += hold-buffers pin-plan-check
+RELEASE_CHECKS  += hold-buffers pin-plan-check spare-check spare-leakage
 RELEASE_OWN     := TILE_RUN=$(BUILD_ROOT)/signoff/$(TILE)_vt TOP_RUN=$(BUILD_ROOT)/signoff/$(TOP)_vt \
     OWN_TILE_VIEWS=$(ECO_TILE_VIEWS) IR_CONFIG=$(TOP_VT_CONFIG) \
     IR_DEF=$(ECO_TOP_DIR)/6_final.def IR_NEEDS="$(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/6_final.gds" \
     HOLD_TOP_DEF=$(ECO_TOP_DIR)/6_final.def HOLD_TILE_DEF=$(ECO_TILE_DIR)/6_final.def \
-    HOLD_TILE_LEF=$(ECO_TILE_VIEWS)/$(TILE).lef
+    HOLD_TILE_LEF=$(ECO_TILE_VIEWS)/$(TILE).lef \
+    SPARE_TOP_DEF=$(ECO_TOP_DIR)/6_final.def SPARE_TILE_DEF=$(ECO_TILE_DIR)/6_final.def \
+    SPARE_TILE_LEF=$(ECO_TILE_VIEWS)/$(TILE).lef
 CLOSED_RECORDS  := TILE_RUN=$(ECO_TILE_EXT) TOP_RUN=$(ECO_TOP_EXT)
 
 # A release run compares each level's main figures with its rows in

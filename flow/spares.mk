@@ -98,3 +98,47 @@ spare-report-selftest:
 	    echo "a non-scan flop off the chains passed"; false; fi
 	grep '^FAIL  tile flops off the chains .*stray_q_reg' $(SPARE_TEST_DIR)/scan_stray.log
 	@echo "the spare cell check failed on every bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Leakage of the spares
+# ----------------------------------------------------------------------------
+# Each recovered level's leakage at SS and TT from its sign-off run's netlist
+# and parasitics, with the spare and revision cells' share given apart.
+SPARE_LEAK_DIR = $(OWN_DIR)/spare_leakage
+
+.PHONY: spare-leakage
+spare-leakage:
+	@rm -rf $(SPARE_LEAK_DIR)
+	@failed=0; \
+	for corner in SS TT; do \
+	    mkdir -p $(SPARE_LEAK_DIR)/$(TILE)_$$corner $(SPARE_LEAK_DIR)/$(TOP)_$$corner; \
+	    echo "---- $(TILE) $$corner"; \
+	    LEAK_CORNER=$$corner $(call leakage_session,$(TILE),$(BUILD_ROOT)/signoff/$(TILE)_vt/layout/final.v,$(BUILD_ROOT)/signoff/$(TILE)_vt/parasitics/$$corner.spef,constraints/$(TILE).func.sdc,,$(SPARE_LEAK_DIR)/$(TILE)_$$corner) \
+	        || failed=1; \
+	    echo "---- $(TOP) $$corner"; \
+	    LEAK_CORNER=$$corner $(call leakage_session,$(TOP),$(BUILD_ROOT)/signoff/$(TOP)_vt/layout/final.v,$(BUILD_ROOT)/signoff/$(TOP)_vt/parasitics/$$corner.spef,constraints/$(TOP).func.sdc,$(ECO_TILE_VIEWS)/$(TILE)_$$corner.lib,$(SPARE_LEAK_DIR)/$(TOP)_$$corner) \
+	        || failed=1; \
+	done; \
+	grep -h '^leakage_\(w\|spares\)' $(SPARE_LEAK_DIR)/*/leakage.log; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Spares of both levels as built
+# ----------------------------------------------------------------------------
+# The finished layouts of both levels, each spare and revision cell with the
+# master and place that it had when placed. make signoff reads the recovered
+# layouts.
+SPARE_TOP_DEF  ?= $(TOP_DIR)/6_final.def
+SPARE_TILE_DEF ?= $(TILE_DIR)/6_final.def
+PATCH_COUNT    ?=
+
+.PHONY: spare-check
+spare-check:
+	@failed=0; \
+	echo "---- $(TILE)"; \
+	$(MAKE) --no-print-directory -s spare-report SPARE_LEVEL=tile SPARE_DEF=$(SPARE_TILE_DEF) \
+	    SPARE_SAME_AS=$(TILE_DIR)/3_place.def || failed=1; \
+	echo "---- $(TOP)"; \
+	$(MAKE) --no-print-directory -s spare-report SPARE_LEVEL=top SPARE_DEF=$(SPARE_TOP_DEF) \
+	    SPARE_SAME_AS=$(TOP_DIR)/3_place.def SPARE_NEED=$(PATCH_COUNT) || failed=1; \
+	test $$failed -eq 0

@@ -102,6 +102,7 @@ def main():
     # Leakage from the timer
     # ------------------------------------------------------------------------
     leakage = None
+    spares = None
     by_flavour = {}
     names = {name: flavour for flavour, name in FLAVOURS}
     try:
@@ -113,6 +114,8 @@ def main():
                 if len(fields) == 5 and fields[0] == "leakage_flavour" and fields[1] == args.level \
                         and fields[2] in names:
                     by_flavour[names[fields[2]]] = (int(fields[3]), float(fields[4]))
+                if len(fields) == 5 and fields[0] == "leakage_spares" and fields[1] == args.level:
+                    spares = (int(fields[3]), float(fields[4]))
     except (OSError, ValueError) as error:
         ok &= result(False, "leakage TT", str(error))
     else:
@@ -140,6 +143,9 @@ def main():
                       f"{watts * 1e6:>14.2f}{100.0 * watts / max(summed, 1e-30):>8.1f}")
             print(f"      {'total':<8}{timed:>9}{100.0:>8.1f}"
                   f"{summed * 1e6:>14.2f}{100.0:>8.1f}")
+            if spares is not None:
+                print(f"INFO  {'spares':<28} {spares[0]} spare and revision cells, included above, "
+                      f"{spares[1] * 1e6:.2f} uW ({100.0 * spares[1] / max(summed, 1e-30):.2f}%) of leakage")
 
     print(f"vt mix {args.level}: {'passed' if ok else 'failed'}")
     return 0 if ok else 1
