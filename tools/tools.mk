@@ -18,6 +18,11 @@ check_synth_log = awk '/^Warning: \[SDC-[0-9]+\]/ { print; bad = 1; next } \
     !/^(generated-by: |(Note|Warning): \[[A-Z]+-[0-9]+\] )/ { print "unparsed: " $$0; bad = 1 } \
     END { if (NR == 0) { print "empty log"; bad = 1 } exit bad }' $(1)
 
+# run_spare_synth TOP,OUT_DIR,CELLS,PARAMETERS,RTL_FILES maps an ECO cone onto
+# the library cells CELLS alone and writes OUT_DIR/TOP.v. PARAMETERS are
+# NAME=VALUE settings of the top module.
+run_spare_synth = $(SYNTH) tools/spare_synth.tcl $(1) $(2) "$(3)" "$(4)" $(5)
+
 # run_ref TOP,OUT,REMOVED_PORTS,RTL_FILES writes the RTL as the reference of
 # an equivalence check, with OUT.boxes and OUT.findings beside it
 run_ref = $(SYNTH) ref --top $(1) $(addprefix --remove-port ,$(3)) --findings $(2).findings -o $(2) $(4)
@@ -43,10 +48,11 @@ run_check = $(PNR) $(1) > $(2) 2>&1; check_status=$$?; grep -E '^(PASS|FAIL|Erro
 # ----------------------------------------------------------------------------
 SIM := poppy
 
-# run_sim FILE_LIST,TOP,SEED,PLUSARGS,WORK_DIR runs a testbench on the kit's
-# functional cell models and keeps the compiled design in WORK_DIR
+# run_sim FILE_LIST,TOP,SEED,PLUSARGS,WORK_DIR,DEFINES runs a testbench on the
+# kit's functional cell models and keeps the compiled design in WORK_DIR.
+# DEFINES (NAME or NAME=VALUE) may be left out.
 run_sim = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(5) --timescale 1ns/1ps \
-    -DFUNCTIONAL -DUNIT_DELAY= -f $(1) --top $(2) --seed $(3) $(4)
+    -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -D,$(6)) -f $(1) --top $(2) --seed $(3) $(4)
 
 # ----------------------------------------------------------------------------
 # Equivalence
