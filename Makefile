@@ -197,6 +197,7 @@ signoff-tile: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
 
 include flow/corr_top.mk
 include eco/eco.mk
+include eco/revision.mk
 
 # ============================================================================
 # Checks
