@@ -130,7 +130,7 @@ spare-leakage:
 # layouts.
 SPARE_TOP_DEF  ?= $(TOP_DIR)/6_final.def
 SPARE_TILE_DEF ?= $(TILE_DIR)/6_final.def
-PATCH_COUNT    ?=
+PATCH_COUNT    ?= eco/revision/patch_count.txt
 
 .PHONY: spare-check
 spare-check:

@@ -30,28 +30,31 @@ scan_stitch 20 scan_in scan_out 500 {*u_sync.meta*} 128
 # Revision cells and spare cells
 # ----------------------------------------------------------------------------
 # The 32 revision cells stand beside the configuration decoder and the reply
-# queue, and so do the clusters sized for the revision register's patch,
-# which holds one AOI22 and one inverter for each bit of the value.
+# queue, and so do four clusters sized for the revision register's patch.
+# Synthesized onto spare kinds, the patch takes 32 OAI22, 5 NAND2, 3 NOR2
+# and up to 26 inverters (eco/revision/patch_count.txt), and these clusters
+# alone hold twice that.
 set patch_units {u_control.u_config. u_control.u_replies.}
 lassign [unit_centre $patch_units] unit_x unit_y
 insert_revision_cells 32 $unit_x $unit_y
 
 set patch_mix {
-    inv   INVx2_ASAP7_75t_R    8
-    nand2 NAND2x1_ASAP7_75t_R  4
-    nor2  NOR2x1_ASAP7_75t_R   4
-    aoi22 AOI22x1_ASAP7_75t_R  8
-    oai22 OAI22x1_ASAP7_75t_R  8
+    inv   INVx2_ASAP7_75t_R    14
+    nand2 NAND2x1_ASAP7_75t_R  3
+    nor2  NOR2x1_ASAP7_75t_R   2
+    aoi22 AOI22x1_ASAP7_75t_R  1
+    oai22 OAI22x1_ASAP7_75t_R  16
     xor2  XOR2x1_ASAP7_75t_R   1
     buf   BUFx4_ASAP7_75t_R    1
-    dff   DFFHQNx1_ASAP7_75t_R 1
+    dff   DFFHQNx1_ASAP7_75t_R 2
 }
 set patch_clusters {}
 foreach {dx dy} {-12 -12 12 -12 -12 12 12 12} {
     lappend patch_clusters [list [expr {$unit_x + $dx}] [expr {$unit_y + $dy}] $patch_mix]
 }
 insert_spares 40 2.0 $patch_clusters
-
+detailed_placement
+fix_spares
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair
