@@ -618,3 +618,116 @@ of 196,935 um2, and the tile 70.416 x 84.240 um, 5,932 um2, measured in
 runs 013 and 014. From this freeze on, an RTL change for the grade needs a
 reason from a report, a review or a failing test, and either leaves the
 1.1 GHz grade's netlists unchanged or is carried through that grade too.
+
+12 ECO-ready base
+=================
+
+From release 1.3 on, both grades are built on one base that a later change
+of function can reach by metal only. Each level holds clusters of spare
+cells and the top holds 32 revision cells, and every pin stands where a
+committed plan puts it, so that both grades share one footprint. The RTL,
+pipeline, outline, regions, clock structure and margins stay as in
+sections 10 and 11.
+
+12.1 Pin plan
+-------------
+
+Each level's pins come from its plan, ``flow/corr_tile/pin_plan.txt`` and
+``flow/corr_top/pin_plan.txt``, which ``scripts/pin_plan.py`` wrote from the
+closed layouts of release 1.1 (run 012). A plan line gives a pin's name,
+layer, edge, centre and size, and the floorplan places every pin from it in
+place of the pin placer. The plans hold the following pins.
+
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Level          Pins   M4 W   M4 E   M5 S   M5 N   M6 W   M6 E   M7 S   M7 N
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``corr_tile``  234    195    22     9      8      0      0      0      0
+``corr_top``   940    342    40     93     95     234    27     56     53
+=============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The top's own 20 chains keep the pins that release 1.1 gave them beside
+their end flops. Chain *k* is still cut from the top's flops as the *k*-th
+stripe from the west, and its planned ``scan_in[128+k]`` and
+``scan_out[128+k]`` lie in that order too, so the stitch starts and ends
+each chain at its planned pins and no pin moves after stitching.
+
+``make pin-plan-check`` compares the pins and outline of every closed and
+recovered layout, and of the tile's and the recovered top's abstracts, with
+the plan, and fails on any pin missing, added or moved. It runs in
+``make signoff`` for both grades, and CI holds the placed tile and top of
+both grades to their plans.
+
+12.2 Spare cells
+----------------
+
+A cluster holds the cells below, all RVT, with a TIEHI and a TIELO of its
+own. Every input is tied: the NAND2 and AOI22 inputs high, the rest low,
+so that both tie cells drive loads. The flops' clock and data pins are
+tied low, their outputs and those of the gates are open, and they are on
+no scan chain.
+
+=======  ========  =====  ============
+Kind     Master    Count  Inputs
+=======  ========  =====  ============
+inv      INVx2     2      low
+nand2    NAND2x1   2      high
+nor2     NOR2x1    2      low
+aoi22    AOI22x1   1      high
+oai22    OAI22x1   1      low
+xor2     XOR2x1    1      low
+buf      BUFx4     1      low
+dff      DFFHQNx1  2      low (CLK, D)
+=======  ========  =====  ============
+
+Clusters are created after global placement on a grid over the level's
+core. Each grid cell's half diagonal is at most the reach less 2.5 um,
+which a cluster spreads over when legalized. A grid cell with no free area
+gets no cluster, a centre inside a macro or its 2 um halo moves to the
+nearest free point, and any free point still out of reach gets a cluster
+of its own. The spares are legalized once, while the channels are still
+free of repair buffers, and then kept in place. The gates and tie cells are
+kept from removal, resizing and buffering. The flops are left free of that,
+since a kept flop stops the tree builder.
+
+The reach is the distance from a cell's centre to the nearest spare of each
+kind. Every standard cell of the level's own logic lies within it.
+
+=============  =====  ========  ================  ==========================
+Level          Reach  Clusters  Spare cells       Area
+=============  =====  ========  ================  ==========================
+``corr_tile``  25 um  6         84                10.2 um2, 0.3% of the cells
+``corr_top``   40 um  75        1,138             138.4 um2, 0.13% of the core
+=============  =====  ========  ================  ==========================
+
+Four of the top's clusters stand beside the configuration decoder and the
+reply queue and are sized from the revision register's patch, which is
+synthesized onto spare kinds before the base is frozen (make
+revision-count). The patch takes 32 OAI22, 5 NAND2, 3 NOR2 and 14
+inverters in the 1.1 GHz grade and 26 in the 1.2 GHz grade
+(``eco/revision/patch_count.txt`` holds the larger). Each of the four holds
+14 INVx2, 3 NAND2x1, 2 NOR2x1, 1 AOI22x1, 16 OAI22x1, 1 XOR2x1, 1 BUFx4 and
+2 DFFHQNx1, so that they alone hold twice the patch and more than four
+flops.
+
+The spare flops are the only registers whose clocks the timers see tied, so
+the stage checks (``flow/lib/check_stage.tcl``) accept exactly those as
+unclocked and fail on any other. The hold-repair count leaves spares and
+revision cells out and says how many, the Vt mix counts them, the scan
+report lists the spare flops as outside the chains, and the cell counts,
+utilization, power and leakage include them, with their leakage given
+apart by ``make spare-leakage``.
+
+``make spare-check`` reads both levels' finished layouts and fails on a
+hole in the reach, a spare input off its cluster's tie nets, a spare output
+on a net, near clusters short of twice the patch, and any spare or revision
+cell whose master or place differs from the placed stage.
+
+12.3 Revision cells
+-------------------
+
+Beside the configuration decoder and the reply queue, at the centre of
+their cells, stand 32 revision cells in four rows of eight. Each is a
+TIEHIx1 and a TIELOx1 side by side with both outputs open, kept and placed
+like the spares. A later metal-only change connects one of the pair to each
+bit of a register value, and a change of that value moves one connection
+per changed bit.
