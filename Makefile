@@ -913,6 +913,78 @@ clock-window: $(TOP_NETLIST)
 	done; \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Arrival windows at one carry adder
+# ----------------------------------------------------------------------------
+# The early and late arrivals and slews at A, B and CI of one full adder of
+# the same path, with its CI to CON delay, the logic values that constant
+# propagation leaves around it and how far scan_en reaches: flat as signed
+# off, flat with scan_en left free, and the tile alone without source
+# latency. WINDOW_ADDER names an instance inside the tile, otherwise the
+# first full adder with its carry arc on the path is taken.
+WINDOW_ADDER   ?=
+CARRY_DIR      := $(OWN_DIR)/carry_window$(if $(WINDOW_ADDER),_$(WINDOW_ADDER))
+CARRY_SELFTEST := $(OWN_DIR)/carry_window_selftest
+
+# carry_session DIR,LEVEL,FREE_SCAN_EN,ADDER,TILE_NETLIST
+carry_session = mkdir -p $(1) && WINDOW_LEVEL=$(2) WINDOW_FREE_SCAN_EN=$(3) WINDOW_ADDER='$(4)' \
+    WINDOW_STARTPOINT='$(WINDOW_START)' WINDOW_ENDPOINT='$(WINDOW_END)' \
+    WINDOW_TILE_NETLIST=$(5) WINDOW_TILE_SPEF=$(call tile_spef,SS) \
+    WINDOW_TOP_NETLIST=$(TOP_NETLIST) WINDOW_TOP_SPEF=$(call top_spef,SS) WINDOW_REPORT_DIR=$(1) \
+    $(call run_timer,scripts/carry_window.tcl,$(1)/window.log)
+
+# The carry arc's term is its delay flat as signed off less that of each
+# other session: on the path where the arc lies on it there, and as the
+# arc's own largest delay for each edge of CON. The default adder is taken
+# from each session's path, so all three must have taken the same one.
+carry_term = awk 'NR > 1 { adder = $$2; sub(/^g_tile\[0\]\.u_tile\//, "", adder); adders[adder] = 1; \
+        path[$$1] = $$3; rise[$$1] = $$5; fall[$$1] = $$6 } \
+    END { if (length(adders) != 1) { print "FAIL  carry arc term               the sessions took different adders"; exit 1 } \
+        if (!("flat" in rise) || rise["flat"] !~ /^[0-9.]+$$/ || fall["flat"] !~ /^[0-9.]+$$/) { \
+            print "FAIL  carry arc term               no flat carry arc"; exit 1 } \
+        for (session in rise) if (session != "flat") \
+            printf "INFO  carry arc term               flat less %s: path %s, CON rise %.2f ps, CON fall %.2f ps\n", \
+                session, path["flat"] ~ /^[0-9.]+$$/ && path[session] ~ /^[0-9.]+$$/ ? \
+                    sprintf("%.2f ps", path["flat"] - path[session]) : "off the path", \
+                rise["flat"] - rise[session], fall["flat"] - fall[session] }' $(1)
+
+.PHONY: carry-window carry-window-selftest
+carry-window: $(TOP_NETLIST)
+	@rm -rf $(CARRY_DIR)
+	@failed=0; \
+	for session in "flat flat 0" "flat_free flat 1" "alone tile 0"; do \
+	    set -- $$session; \
+	    echo "---- $$1"; \
+	    $(call carry_session,$(CARRY_DIR)/$$1,$$2,$$3,$(WINDOW_ADDER),$(TILE_NETLIST)) || failed=$$((failed + 1)); \
+	done; \
+	echo "---- table"; \
+	for table in windows arc; do \
+	    awk 'FNR > 1 || NR == 1' $(addsuffix /$$table.txt,$(addprefix $(CARRY_DIR)/,flat flat_free alone)) \
+	        > $(CARRY_DIR)/$$table.txt || failed=$$((failed + 1)); \
+	done; \
+	cat $(CARRY_DIR)/windows.txt $(CARRY_DIR)/arc.txt; \
+	$(call carry_term,$(CARRY_DIR)/arc.txt) || failed=$$((failed + 1)); \
+	echo "carry window: $$failed failed"; \
+	test $$failed -eq 0
+
+# An adder that is not there and a tile netlist that is missing must each
+# fail the tile's session, and sessions that took different adders the
+# term.
+carry-window-selftest:
+	rm -rf $(CARRY_SELFTEST)
+	mkdir -p $(CARRY_SELFTEST)
+	printf '%s\n' 'session adder path_ps path_edges max_rise max_fall' \
+	    'flat g_tile[0].u_tile/_30671_ 33.12 CI^->CONv 35.59 31.55' \
+	    'alone _30640_ 38.65 CIv->CON^ 36.81 28.23' > $(CARRY_SELFTEST)/arc.txt
+	if $(call carry_term,$(CARRY_SELFTEST)/arc.txt); then echo "two adders gave a term"; false; fi
+	if $(call carry_session,$(CARRY_SELFTEST)/no_adder,tile,0,_no_such_adder_,$(TILE_NETLIST)); then \
+	    echo "an adder that is not there passed"; false; fi
+	grep -q '^FAIL  adder *no instance _no_such_adder_' $(CARRY_SELFTEST)/no_adder/window.log
+	if $(call carry_session,$(CARRY_SELFTEST)/missing,tile,0,,$(CARRY_SELFTEST)/missing.v); then \
+	    echo "a missing tile netlist passed"; false; fi
+	grep -q '^FAIL  inputs *missing: $(CARRY_SELFTEST)/missing.v' $(CARRY_SELFTEST)/missing/window.log
+	@echo "the carry window failed on every bad input, as it must"
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
