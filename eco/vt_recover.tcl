@@ -93,9 +93,14 @@ set hold_start [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene
 set hold_floor [expr {min($hold_start, $hold_margin)}]
 
 # Pins over a slew or load limit before any swap; no swap may add one.
+# The timer gives a net under case analysis no slew, while sign-off holds
+# the scan_en tree to the limits like any net, so the case is lifted while
+# the limits are read. Without that, a swap to RVT on that tree took one
+# pin to 354 ps at SS against the limit of 320 ps.
 proc limit_violators {} {
     global out_dir
     set pins {}
+    unset_case_analysis [get_ports scan_en]
     foreach kind {max_slew max_capacitance} {
         set file $out_dir/check_$kind.rpt
         file delete $file
@@ -111,6 +116,7 @@ proc limit_violators {} {
         }
         close $handle
     }
+    set_case_analysis 0 [get_ports scan_en]
     return [lsort -unique $pins]
 }
 set start_violators [limit_violators]
