@@ -61,6 +61,12 @@ set_propagated_clock [all_clocks]
 if {$::env(GRADE) == 1200} {
     estimate_parasitics -placement
     report_clock_taps $build_dir/reports/4_cts_clock_taps.rpt
+
+    # Port registers near the mean
+    # A lone cnt_data register on another tap's leaf reached its clock
+    # 45 ps before the mean at sign-off, over the 41.7 ps limit.
+    port_register_leaves 25 30
+    estimate_parasitics -placement
 }
 
 # Scan hops launch from the later clock leaf, to spare hold buffers.

@@ -545,3 +545,86 @@ proc report_clock_taps {report} {
     puts [read [set handle [open $report]]]
     close $handle
 }
+
+# ----------------------------------------------------------------------------
+# Port registers near the mean
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival over all registers,
+# so a port register on an early or late leaf eats into the port-register
+# skew limit. Each port register more than limit_ps from that mean moves
+# its clock pin to the leaf net, among those whose buffer stands within
+# reach_um, that arrives nearest the mean. Only the clock pin moves, and
+# only between leaves below the regional taps, none of which is gated.
+# Port registers are those that inputs reach and those that reach outputs,
+# the clock and scan ports aside.
+proc port_register_leaves {limit_ps reach_um} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # The spare flops' tied clocks arrive nowhere and are left out.
+    set clock_pins [all_registers -edge_triggered -clock_pins]
+    set arrivals {}
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    set inputs  [get_ports -quiet {smp_* rst_n}]
+    set outputs [get_ports -quiet {thr_* cnt_*}]
+    set ports {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to $outputs -startpoints_only -flat]] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+            dict set ports [get_full_name $cell] 1
+        }
+    }
+
+    # Leaf nets and their arrival, taken at the leaf buffer's output
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clock_tap_* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+        lassign [pin_center $output] x y
+        lappend leaves [list [$output getNet] $arrival $x $y]
+    }
+
+    set moved 0
+    set worst 0.0
+    foreach name [dict keys $ports] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set driver [[$clock getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_leaf_*_clock_tap_* [[$driver getInst] getName]]} continue
+        set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival - $mean) <= $limit_ps} continue
+        lassign [pin_center $clock] x y
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf net leaf_arrival leaf_x leaf_y
+            if {hypot($leaf_x - $x, $leaf_y - $y) > $reach_um * $dbu} continue
+            if {$best eq "" || abs($leaf_arrival - $mean) < abs([lindex $best 1] - $mean)} {
+                set best [list $net $leaf_arrival]
+            }
+        }
+        if {$best eq "" || abs([lindex $best 1] - $mean) >= abs($arrival - $mean)} {
+            puts [format "port_register_leaves: %s at %.1f ps, mean %.1f ps, no nearer leaf within %s um" \
+                $name $arrival $mean $reach_um]
+            continue
+        }
+        set from [[$clock getNet] getName]
+        $clock disconnect
+        $clock connect [lindex $best 0]
+        incr moved
+        puts [format "port_register_leaves: %s from %s (%.1f ps) to %s (%.1f ps at the leaf), mean %.1f ps" \
+            $name $from $arrival [[lindex $best 0] getName] [lindex $best 1] $mean]
+    }
+    puts "port_register_leaves: [dict size $ports] port registers, $moved moved"
+}
