@@ -109,7 +109,7 @@ Item                                       1.1 GHz grade           1.2 GHz grade
 Outline, ``corr_top``                      405.216 x 486.000 um    405.216 x 486.000 um
 Outline, ``corr_tile``                     70.416 x 84.240 um      70.416 x 84.240 um
 Pin names, edges                           as section 3            the same
-Pin positions and layers                   own LEF                 own LEF (see below)
+Pin positions and layers                   the pin plan            the pin plan
 M9 supply straps                           2.0 um, every 3 um      4.0 um, every 5 um
 Clock tree path, SS, min to max            412.4 to 571.1 ps       524.3 to 630.0 ps
 Clock tree path, FF, min to max            239.9 to 326.4 ps       307.1 to 371.1 ps
@@ -121,17 +121,18 @@ Output delay, ``thr_*`` / ``cnt_*``        450 ps / 400 ps         450 ps / 400 
 Power at SS with the workload              356.7 mW (run 012)      395.9 mW (run 018)
 =========================================  ======================  ======================
 
-The grades share one footprint: the outline, the pin names and the edge
-of every pin are the same. The pin placer sets each pin's position inside
-its group's range of the edge, so positions differ: at the top 783 of 940
-signal pins lie elsewhere in the 1.2 GHz grade (by 7.2 um in the median and
-at most 106 um) and 333 are on the other layer of their edge; in the tile
-164 of 234 moved, by at most 12.7 um, on the same layers. The chip must
-route to each grade from its own LEF. The port delays are the same
-absolute figures in both grades, since the neighbours' timing does not
-change, so the 1.2 GHz grade leaves the logic behind each port 76 ps less.
+From release 1.3 on, the grades share one footprint. The outline and every
+pin's name, layer, edge and rectangle come from each level's pin plan
+(Combahee-CORR Specification, section 12.1), which holds release 1.1's
+pins, so one LEF per level serves both grades in its pins and outline, and
+the chip routes to either grade alike. Releases 1.1 and 1.2 placed the pins
+anew in each build, and their 1.2 GHz grade has its own LEF: at the top 783
+of its 940 signal pins lie elsewhere (by 7.2 um in the median and at most
+106 um), and 164 of the tile's 234. The port delays are the same absolute
+figures in both grades, since the neighbours' timing does not change, so
+the 1.2 GHz grade leaves the logic behind each port 76 ps less.
 
-The tile's views differ in the same way, and in the tile's minimum input
+The tile's views of the two grades differ in the tile's minimum input
 delays. In the 1.2 GHz grade the top clocks the tiles a few picoseconds
 ahead of the heads, so the tile's constraints take each input group's
 minimum delay from the earliest arrival over the sixteen tiles at FF, less

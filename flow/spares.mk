@@ -102,8 +102,9 @@ spare-report-selftest:
 # ----------------------------------------------------------------------------
 # Leakage of the spares
 # ----------------------------------------------------------------------------
-# Each recovered level's leakage at SS and TT from its sign-off run's netlist
-# and parasitics, with the spare and revision cells' share given apart.
+# Each level's leakage at SS and TT from the netlist and parasitics of the
+# sign-off runs that TILE_RUN and TOP_RUN name (make signoff: the recovered
+# levels'), with the spare and revision cells' share given apart.
 SPARE_LEAK_DIR = $(OWN_DIR)/spare_leakage
 
 .PHONY: spare-leakage
@@ -113,10 +114,10 @@ spare-leakage:
 	for corner in SS TT; do \
 	    mkdir -p $(SPARE_LEAK_DIR)/$(TILE)_$$corner $(SPARE_LEAK_DIR)/$(TOP)_$$corner; \
 	    echo "---- $(TILE) $$corner"; \
-	    LEAK_CORNER=$$corner $(call leakage_session,$(TILE),$(BUILD_ROOT)/signoff/$(TILE)_vt/layout/final.v,$(BUILD_ROOT)/signoff/$(TILE)_vt/parasitics/$$corner.spef,constraints/$(TILE).func.sdc,,$(SPARE_LEAK_DIR)/$(TILE)_$$corner) \
+	    LEAK_CORNER=$$corner $(call leakage_session,$(TILE),$(TILE_NETLIST),$(TILE_RUN)/parasitics/$$corner.spef,constraints/$(TILE).func.sdc,,$(SPARE_LEAK_DIR)/$(TILE)_$$corner) \
 	        || failed=1; \
 	    echo "---- $(TOP) $$corner"; \
-	    LEAK_CORNER=$$corner $(call leakage_session,$(TOP),$(BUILD_ROOT)/signoff/$(TOP)_vt/layout/final.v,$(BUILD_ROOT)/signoff/$(TOP)_vt/parasitics/$$corner.spef,constraints/$(TOP).func.sdc,$(ECO_TILE_VIEWS)/$(TILE)_$$corner.lib,$(SPARE_LEAK_DIR)/$(TOP)_$$corner) \
+	    LEAK_CORNER=$$corner $(call leakage_session,$(TOP),$(TOP_RUN)/layout/final.v,$(TOP_RUN)/parasitics/$$corner.spef,constraints/$(TOP).func.sdc,$(OWN_TILE_VIEWS)/$(TILE)_$$corner.lib,$(SPARE_LEAK_DIR)/$(TOP)_$$corner) \
 	        || failed=1; \
 	done; \
 	grep -h '^leakage_\(w\|spares\)' $(SPARE_LEAK_DIR)/*/leakage.log; \

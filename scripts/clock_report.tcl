@@ -48,20 +48,30 @@ proc summary {values} {
     list $count $mean $low $high
 }
 
+# The spare flops have their clocks tied low, are the only registers
+# expected unclocked, and count in no arrival.
 set arrivals {}
 set unclocked {}
+set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     if {![kit_cell $pin]} continue
     set arrival [clock_arrival $pin]
+    set spare [regexp {^spare_[0-9]+_dff_[0-9]+/CLK$} [get_full_name $pin]]
     if {$arrival eq "" || $arrival <= 0.0} {
-        lappend unclocked [get_full_name $pin]
+        if {$spare} {
+            incr spares
+        } else {
+            lappend unclocked [get_full_name $pin]
+        }
+    } elseif {$spare} {
+        lappend unclocked "[get_full_name $pin] (a spare with a clock)"
     } else {
         dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
     }
 }
 result [expr {[dict size $arrivals] && ![llength $unclocked]}] "registers clocked" \
     [expr {[llength $unclocked] ? "[llength $unclocked] without a propagated clock: [some $unclocked]" \
-        : "[dict size $arrivals] registers, each behind the tree"}]
+        : "[dict size $arrivals] registers, each behind the tree; $spares spare flops with tied clocks left out"}]
 if {![dict size $arrivals]} {
     finish_check "clock report $design $corner"
 }
