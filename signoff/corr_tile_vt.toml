@@ -27,10 +27,12 @@ reason = "a Vt recovery swaps masters of one footprint on the routed tile"
 # ----------------------------------------------------------------------------
 # Leakage at the sign-off power corner (SS): 0.176 mW before the recovery
 # and 0.130 mW after it with 20 ps of setup margin (runs/, Vt recovery);
-# the bound keeps it within 1% of that.
+# the bound kept it within 1% of that, 0.131 mW. From release 1.3 on the
+# bound adds the 84 spare cells' own share, 0.14 uW at SS (make
+# spare-leakage, run 019).
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.131
+max    = 0.1312
 
 # ----------------------------------------------------------------------------
 # Modes

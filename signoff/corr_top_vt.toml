@@ -29,10 +29,12 @@ reason = "a Vt recovery swaps masters of one footprint on the routed top"
 # Leakage at the sign-off power corner (SS) of the top's own cells and the
 # SRAMs, the tiles' cells not included (each tile counts its own):
 # 2.79 mW before the recovery and 2.38 mW after it (runs/, Vt recovery);
-# the bound holds it there.
+# the bound held it there, at 2.40 mW. From release 1.3 on the bound adds
+# the 1,162 spare and 64 revision cells' own share, 1.8 uW at SS (make
+# spare-leakage, run 019).
 [[goal]]
 figure = "leakage_power_mw"
-max    = 2.40
+max    = 2.402
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -286,7 +286,7 @@ scan_swap scan_en
 # tiles that each one feeds.
 # A region reaches from the array's halo to that of the register files.
 set head_depth [expr {($core_top - $array_top - $bank_ram_height) / 2 - 2 * $halo}]
-proc head_region {name x1 y1 x2 y2} {
+proc unit_region {name x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
@@ -307,15 +307,26 @@ foreach name {a b c d} {
     if {$column == 0} {
         set x1 [expr {$array_left - $halo - $bank_room}]
         set x2 [expr {$array_left - $halo}]
-        head_region u_head_a_north $x1 [tile_bottom 1] $x2 [expr {[tile_bottom 0] + $tile_height}]
-        head_region u_head_a_south $x1 [tile_bottom 3] $x2 [expr {[tile_bottom 2] + $tile_height}]
+        unit_region u_head_a_north $x1 [tile_bottom 1] $x2 [expr {[tile_bottom 0] + $tile_height}]
+        unit_region u_head_a_south $x1 [tile_bottom 3] $x2 [expr {[tile_bottom 2] + $tile_height}]
     } else {
         set x1 [expr {[tile_left $column] - $channel - $bank_room}]
         set x2 [expr {[tile_left $column] + $bank_room}]
-        head_region u_head_${name}_north $x1 [expr {$array_top + $halo}] $x2 [expr {$array_top + $halo + $head_depth}]
-        head_region u_head_${name}_south $x1 [expr {$array_bottom - $halo - $head_depth}] $x2 [expr {$array_bottom - $halo}]
+        unit_region u_head_${name}_north $x1 [expr {$array_top + $halo}] $x2 [expr {$array_top + $halo + $head_depth}]
+        unit_region u_head_${name}_south $x1 [expr {$array_bottom - $halo - $head_depth}] $x2 [expr {$array_bottom - $halo}]
     }
     incr column
 }
+
+# ----------------------------------------------------------------------------
+# East output region
+# ----------------------------------------------------------------------------
+# The count registers stand in the east strip beside their pins. Left free,
+# timing-driven placement pulled up to eight of them 50 to 130 um along the
+# north and south strips toward the merge, where one took another tap's
+# leaf and, in the 1.2 GHz grade, missed the 400 ps output budget by 16.5 ps
+# after global routing.
+set east_middle [expr {$height / 2}]
+unit_region u_east [expr {$array_right + $halo}] [expr {$east_middle - 50}] $core_right [expr {$east_middle + 50}]
 
 save_stage 2_floorplan
