@@ -106,7 +106,37 @@ Throughput and latency                        bench ``workload`` at 0.833 ns: 9 
 Tile through placement, early sign-off        every landing (CI), with the floorplan check
 ============================================  ===================================================
 
-5 Not covered
+5 Checks of the ECO-ready base
+==============================
+
+Release 1.3 keeps the RTL, bench and cases, and adds spare cells, revision
+cells and the pin plan to the layouts of both grades (Combahee-CORR
+Specification, section 12). The project's own checks below cover them, and
+each is seen to fail on a bad input by its self-test. CI runs the
+self-tests of the pin plan, the spare report and the stage check; the
+clock report's needs a routed tile and runs outside CI.
+
+=====================================  ==========================================  =====================================================
+Check                                  What it holds                               Self-test (fails on)
+=====================================  ==========================================  =====================================================
+``make pin-plan-check``                every closed and recovered layout and       a pin moved by one track in a DEF and in an
+                                       abstract against its level's pin plan       abstract; a missing DEF (``pin-plan-selftest``)
+``make spare-check``                   reach of every spare kind, ties and open    a cluster or one spare left out, a spare output on
+                                       outputs, near clusters against the          a net, a changed spare flop master, a patch larger
+                                       revision patch's count, spare and           than the near clusters, a cell without a LEF, a
+                                       revision cells' masters and places since    truncated, unparsed or missing DEF
+                                       placement                                   (``spare-report-selftest``)
+Stage check, ``make check-place``      exactly the spare flops unclocked, every    one scan flop's clock tied low
+                                       other register clocked                      (``check-place-selftest``)
+Clock report, ``make clock-report``    exactly the spare flops without a clock,    a tile without its clock root; a missing SPEF
+                                       every other register behind the tree        (``clock-report-selftest``)
+Scan report, ``make scan-shift``       spare flops listed outside the chains, any  a stray flop off the chains
+                                       other flop off the chains a failure         (``spare-report-selftest``)
+``make spare-leakage``                 the spare and revision cells' share of the  none: it measures and fails only on a missing input
+                                       leakage at SS and TT
+=====================================  ==========================================  =====================================================
+
+6 Not covered
 =============
 
 The items below are not covered by simulation, and are listed here with
