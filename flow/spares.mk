@@ -143,3 +143,17 @@ spare-check:
 	$(MAKE) --no-print-directory -s spare-report SPARE_LEVEL=top SPARE_DEF=$(SPARE_TOP_DEF) \
 	    SPARE_SAME_AS=$(TOP_DIR)/3_place.def SPARE_NEED=$(PATCH_COUNT) || failed=1; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Picture of the spares
+# ----------------------------------------------------------------------------
+# The recovered top with its spare clusters (green, the larger ones beside
+# the decoder and reply queue orange) and revision cells (blue) marked.
+doc/images/$(TOP)$(GRADE_SUFFIX)_spares.png: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_VIEWS)/$(TILE).lef scripts/spare_map.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_map.py --def $< --lef $(KIT_LEFS) $(TOP_RAM_LEFS) $(ECO_TILE_VIEWS)/$(TILE).lef \
+	    --out $(ECO_TOP_DIR)/spare_map.ppm > $(ECO_TOP_DIR)/spare_map.log
+	convert $(ECO_TOP_DIR)/spare_map.ppm -colors 16 $@
+
+.PHONY: spare-picture
+spare-picture: doc/images/$(TOP)$(GRADE_SUFFIX)_spares.png
