@@ -27,6 +27,8 @@ scan_stitch 8 scan_in scan_out 500
 # ----------------------------------------------------------------------------
 # Every cell of the tile lies within 25 um of a cluster of each kind.
 insert_spares 25 0
+detailed_placement
+fix_spares
 
 # ----------------------------------------------------------------------------
 # Ports and electrical repair

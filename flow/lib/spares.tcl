@@ -274,3 +274,17 @@ proc unit_centre {prefixes} {
     }
     list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
 }
+
+# The spares and revision cells are legalized once, while the channels are
+# still free of repair buffers, and then kept in place. Left movable, the
+# clusters in the channels spread over up to 60 um among the repeaters.
+proc fix_spares {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(spare|revision)_[0-9]+_} [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            incr count
+        }
+    }
+    puts "fix_spares: $count cells kept in place"
+}
