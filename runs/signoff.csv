@@ -47,18 +47,18 @@ corr_tile_1200_vt,wire_length_um,112259
 corr_tile_vt,bench_count_words_per_kcycle,1000
 corr_tile_vt,bench_cycles,11549
 corr_tile_vt,bench_latency_cycles,9
-corr_tile_vt,cell_area_um2,3353.65
+corr_tile_vt,cell_area_um2,3362.98
 corr_tile_vt,core_area_um2,5765.98
 corr_tile_vt,die_area_um2,5931.84
 corr_tile_vt,excepted_endpoints,0
 corr_tile_vt,exceptions,2
-corr_tile_vt,hold_slack_ns,0.013079
+corr_tile_vt,hold_slack_ns,0.013539
 corr_tile_vt,period_ns,0.909
-corr_tile_vt,power_mw,10.2295
-corr_tile_vt,setup_slack_ns,0.020083
+corr_tile_vt,power_mw,10.3326
+corr_tile_vt,setup_slack_ns,0.02016
 corr_tile_vt,synth_cells,21150
 corr_tile_vt,timed_endpoints,13444
-corr_tile_vt,wire_length_um,117222
+corr_tile_vt,wire_length_um,116870
 corr_top,bench_count_words_per_kcycle,1000
 corr_top,bench_cycles,11549
 corr_top,bench_latency_cycles,9
@@ -110,16 +110,16 @@ corr_top_1200_vt,wire_length_um,1.10528e+06
 corr_top_vt,bench_count_words_per_kcycle,1000
 corr_top_vt,bench_cycles,11549
 corr_top_vt,bench_latency_cycles,9
-corr_top_vt,cell_area_um2,7428.93
+corr_top_vt,cell_area_um2,7794.98
 corr_top_vt,core_area_um2,195015
 corr_top_vt,die_area_um2,196935
 corr_top_vt,excepted_endpoints,300
 corr_top_vt,exceptions,8
-corr_top_vt,hold_slack_ns,0.015173
+corr_top_vt,hold_slack_ns,0.005382
 corr_top_vt,max_delays_ns,0.909
 corr_top_vt,period_ns,0.909
-corr_top_vt,power_mw,356.672
-corr_top_vt,setup_slack_ns,0.009783
-corr_top_vt,synth_cells,32232
+corr_top_vt,power_mw,359.184
+corr_top_vt,setup_slack_ns,0.009928
+corr_top_vt,synth_cells,32467
 corr_top_vt,timed_endpoints,43968
-corr_top_vt,wire_length_um,1.06323e+06
+corr_top_vt,wire_length_um,1.10717e+06
