@@ -186,7 +186,8 @@ byte, and those of DR-15 to DR-18 the 1.2 GHz grade's runs 013, 014 and
 again from a clean checkout, byte for byte as in run 017, and signed off
 the recovered levels under the release bars, so the grade's figures below
 hold for release 1.2 (run 018 repeats the sign-off and own checks that
-give them).
+give them). Those of DR-19 to DR-23 are run 019's, on the ECO-ready base
+of both grades.
 
 =====  ==========  ============================================================
 ID     State       Evidence
@@ -249,4 +250,25 @@ DR-17  passes      no register beside the banks; port registers 30.6 ps
 DR-18  passes      the grade's design files and the CLK_PERIOD_PS
                    variable; the ``sdc`` and ``power`` checks pass in all
                    four of the grade's sign-off runs (runs 014, 017)
+DR-19  passes      the stage check accepts exactly the spare flops (12 in
+                   the tile, 150 at the top) as unclocked and fails on one
+                   scan flop with its clock tied low (``make
+                   check-place-selftest``); CI's placement check of both
+                   grades' tiles passes with the spares in (run 019)
+DR-20  passes      the clock stage ran in both levels and grades with the
+                   spare flops free; every spare and revision cell has its
+                   placed master and place in the recovered layouts of
+                   both grades (``make spare-check``, run 019)
+DR-21  passes      the plan holds the top's 40 own scan pins and the stitch
+                   ends its chains at them; ``make pin-plan-check`` passes
+                   on every closed and recovered layout and abstract of
+                   both grades (run 019) and runs in ``make signoff``
+DR-22  open        re-derived on the top built with the pin plan: margins
+                   +1.9 (``row_smp``), +10.1, +19.2 and +22.0 ps over the
+                   assumed delays, flat hold passes in both timers, 175
+                   hold-repair cells in the tile (run 019, section 6.2);
+                   the drift between two builds is not yet measured
+DR-23  open        the patch's bench runs pass at both grades and fail on
+                   the other grade's word (``make revision``); the
+                   change's sign-off configurations are release 1.4's work
 =====  ==========  ============================================================
