@@ -31,4 +31,6 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 016  top, clock trial          +11.3 (stock)   0               +13.4 (FF)     0           not run     stock tree 4,946 hold cells; reworked trunk fails port skew
 017  both, 1.2 GHz closure     +10.1 (top)     0               +12.2 (FF)     0           0           7,732 um2 of top cells, 56,519 placed; flat +10.1
 018  both, release 1.2         +10.1 (top)     0               +12.2 (FF)     0           0           as run 017, same files; 1.1 GHz grade = run 012
+019  both, ECO-ready base      +9.9 / +2.1     0               +5.4 / +12.9   0           0 (tile)    1.1 / 1.2 GHz; 7,795 um2 of 1.1 top cells with 1,226 spare
+                                                                                                       and revision cells; 1.2: flat OpenSTA -4.8
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================

@@ -14,7 +14,8 @@ clocked at 1.1 GHz, built as sixteen copies of one hardened tile
 distribution of the 512 sample bits, the quantizer counters, the servo, 16
 sum banks, the configuration decoder and the east output. Release 1.2
 adds a second speed grade of the same block, at 1.2 GHz (section Release
-1.2 below).
+1.2 below), and release 1.3, in progress, puts both grades on one
+ECO-ready base with spare cells and a fixed pin plan (section Release 1.3).
 
 ![Release 1.1: the recovered top, routed, with its sixteen tiles](doc/images/corr_top_recovered.png)
 
@@ -35,6 +36,41 @@ registers and timing at the pins). `doc/design_review.rst` lists the review
 findings with the tests that cover them, `doc/verification.rst` the bench
 and its coverage, `doc/integration.rst` the views and pins for chip
 integration, and `runs/` the implementation runs.
+
+## Release 1.3 (in progress)
+
+Release 1.3 changes every layer of both grades, with the RTL, bench and
+cases of release 1.2, so that a later change of function can be made by
+metal only (`doc/specification.rst`, section 12):
+
+* every pin of both levels stands where a committed plan puts it
+  (`flow/corr_tile/pin_plan.txt`, `flow/corr_top/pin_plan.txt`, release
+  1.1's places), so both grades share one LEF per level;
+* clusters of RVT spare gates and flops lie within 25 um of every tile
+  cell (6 clusters) and 40 um of every cell of the top's own logic (75
+  clusters, four of them sized for the revision register's patch);
+* 32 revision cells (a TIEHI and a TIELO each) stand beside the
+  configuration decoder and the reply queue.
+
+![The 1.1 GHz grade's recovered top on the new base, spares marked](doc/images/corr_top_spares.png)
+
+*The recovered top of the 1.1 GHz grade on the new base (run 019):
+standard cells grey, tiles and SRAMs dark, spare clusters green, the four
+clusters beside the decoder and reply queue orange, the revision cells
+blue (`make spare-picture`).*
+
+Run 019 (`runs/019-base-closure.rst`) built and closed both grades on the
+base. The table gives where each grade stands.
+
+| Grade | State on the new base (run 019) |
+|---|---|
+| 1.1 GHz | recovered tile SIGNOFF PASS (whole run); recovered top passes slack, electrical, clocks and its figure-giving checks (setup +9.9 ps, hold +5.4 ps, power 359.2 mW of 360.4); flat timing in both timers, pin plan, spares, hold cells (2,063 and 292), clock report, scan shift and Vt mix pass; release run: RELEASE_1100_STATE |
+| 1.2 GHz | recovered tile and top pass slack, electrical and clocks (top setup +2.1 ps, port registers 34.8 ps of 41.7); flat timing in OpenSTA misses by 4.8 ps at one input endpoint and the router's flat figure reads -53.4 ps (`signoff/pending`); the tile's input delays keep +1.9 to +22.0 ps, the drift between two builds is not yet measured; release run not yet made |
+
+Until release 1.3's runs are complete, the signed-off releases are 1.1
+(1.1 GHz) and 1.2 (both grades, below); their layouts are built from
+their own commits (`git checkout 526b2e0` or `136d75d`, then `make
+signoff`), since this checkout builds the new base.
 
 ## Release 1.2
 
@@ -272,9 +308,10 @@ checks at both levels, takes the tile through global placement with checks
 for unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, proves that netlist equal to the RTL, runs the early sign-off of
 both levels, holds the placed levels to the floorplan and scan targets,
-runs the self-test of the hold-repair count, and takes the 1.2 GHz grade's
-tile through placement with its early sign-off. It takes about 16 to 20
-minutes. The grade's top is left out of CI to keep it near 20 minutes.
+runs the self-tests of the hold-repair count, the pin plan check, the
+spare check and the stage check's spare flops, holds the placed tile and
+top to their pin plans, and takes the 1.2 GHz grade's tile through
+placement with its early sign-off. It takes about 16 to 20 minutes. The grade's top is left out of CI to keep it near 20 minutes.
 
 Every target builds the 1.1 GHz grade in `build/`, and with `GRADE=1200`
 the 1.2 GHz grade in `build/grade_1200` with its own configurations
@@ -290,8 +327,10 @@ recovered layouts: flat timing (in OpenSTA, and in the router's timer as
 a second figure that must pass too), scan shift, four-state reset, clock
 measures, the top's IR drop at three more alignments of the bump array
 (`make ir-alignments`), the hold-repair cells against each level's bound
-(`make hold-buffers`), and the Vt mix and leakage after the recovery and
-before it. It fails if any part fails, and needs the machine to itself:
+(`make hold-buffers`), every layout's pins against its plan (`make
+pin-plan-check`), the spares' reach, ties and places (`make spare-check`)
+and their share of leakage (`make spare-leakage`), and the Vt mix and
+leakage after the recovery and before it. It fails if any part fails, and needs the machine to itself:
 with the top's sign-off at four checks at once (`TOP_SIGNOFF_JOBS=4`) the
 grade's release run used up to 44.7 GB (run 018), and the default of three
 uses less. `make GRADE=1200 signoff` does the same for the 1.2 GHz grade,
@@ -307,7 +346,10 @@ without the recovery (the configurations `signoff/corr_tile.toml` and
 integration and `make recovered-pictures` draws the recovered top and its
 map of threshold voltages. `make hold-buffers` counts each level's
 hold-repair cells (buffers and delay cells) by class and fails over its
-bound, and `make test-long` runs the 4,100-frame servo case.
+bound, and `make test-long` runs the 4,100-frame servo case. `make
+revision` applies the revision register's patch (`eco/revision/`) to a
+copy of the sources under the build folder, runs its bench at the grade
+and counts its gates on spare kinds (`make revision-count`).
 
 The tools the project needs are listed below.
 
