@@ -690,13 +690,15 @@ kept from removal, resizing and buffering. The flops are left free of that,
 since a kept flop stops the tree builder.
 
 The reach is the distance from a cell's centre to the nearest spare of each
-kind. Every standard cell of the level's own logic lies within it.
+kind. Every standard cell of the level's own logic lies within it. The
+table gives the 1.1 GHz grade's figures (run 019); the 1.2 GHz grade has
+the same clusters.
 
 =============  =====  ========  ================  ==========================
 Level          Reach  Clusters  Spare cells       Area
 =============  =====  ========  ================  ==========================
 ``corr_tile``  25 um  6         84                10.2 um2, 0.3% of the cells
-``corr_top``   40 um  75        1,138             138.4 um2, 0.13% of the core
+``corr_top``   40 um  75        1,162             138.4 um2, 1.8% of the own cells
 =============  =====  ========  ================  ==========================
 
 Four of the top's clusters stand beside the configuration decoder and the
