@@ -46,9 +46,9 @@ decoder and the reply queue. The patch, synthesized onto spare kinds
 (``make revision-count``), takes 32 OAI22, 5 NAND2, 3 NOR2 and 14
 inverters in the 1.1 GHz grade and 26 in the 1.2 GHz grade
 (``eco/revision/patch_count.txt``). The clusters within 40 um of the
-decoder and queue hold 64 inverters, 20 NAND2, 16 NOR2, 68 OAI22 and 16
+decoder and queue hold 68 inverters, 24 NAND2, 20 NOR2, 70 OAI22 and 20
 flops against twice the patch (52, 10, 6, 64 and 4). The revision cells
-stand 0.0 to 3.1 um from the two units' centre. Cluster 72 lies against
+stand 0.2 to 3.1 um from the two units' centre. Cluster 72 lies against
 the servo SRAM, and the legalizer put its cells on both sides of it, 23 um
 apart; its kinds still lie within reach of the units.
 

@@ -181,6 +181,10 @@ def net_connections(tokens):
     return pairs
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def read_def(path, with_nets=True):
     layout = Layout(path)
     section = None
@@ -702,6 +706,14 @@ def main():
             lines.append(row % tuple([cluster, f"{x:.2f}", f"{y:.2f}"] +
                                      [clusters[cluster][kind] for kind in columns] +
                                      ["yes" if cluster in near_clusters else "-"]))
+        lines.append("")
+        lines.append("Spare flops and revision cells, master, status and lower left corner in um:")
+        listed = sorted((name for name in list(spares) + list(revisions)
+                         if name in revisions or re.match(r"spare_\d+_dff_\d+$", name)), key=natural)
+        for name in listed:
+            component = components[name]
+            lines.append(f"  {name:<22} {component.master:<22} {component.status:<8} "
+                         f"{component.x / layout.dbu:9.3f} {component.y / layout.dbu:9.3f} {component.orient}")
         lines.append("")
         lines.append(f"Holes: {len(holes)} own cells beyond {reach:g} um of a spare of some kind")
         lines += ["  " + hole_text(name, distances=True) for name in holes]
