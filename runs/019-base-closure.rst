@@ -55,8 +55,11 @@ apart; its kinds still lie within reach of the units.
 Every spare and revision cell has the master and place that it had at
 placement in the finished closed and recovered layouts (``--same-as``
 of the placed stage), the spare flops included, so the flops keep master
-and place although they are not kept from the repairs. The cluster table
-is in ``build/own/spares/spares_LEVEL.txt``.
+and place although they are not kept from the repairs.
+``runs/019-spares.txt`` gives both levels' clusters by kind, with their
+centres, and every spare flop and revision cell with its master and
+place (the masters by kind are those of section 12.2 of the
+specification).
 
 The spares' share of leakage (``make spare-leakage``, on the first
 recovered build): tile 0.14 uW at SS and 0.010 uW at TT of 123.6 and 16.2
