@@ -36,9 +36,14 @@ Release  Grade     Commit       Run           Views
 1.2      1.1 GHz   ``136d75d``  012 (layouts  ``build/handoff/LEVEL/``
                                 equal, 018)
 1.2      1.2 GHz   ``136d75d``  018           ``build/grade_1200/handoff/LEVEL/``
+1.3      1.1 GHz   ``ae7acc6``  020           ``build/handoff/LEVEL/``
 =======  ========  ===========  ============  ===========================================
 
-Release 1.2 adds the 1.2 GHz grade. Its 1.1 GHz grade is release 1.1's,
+Release 1.3 puts both grades on the ECO-ready base (spare cells, revision
+cells and the pin plan); its 1.1 GHz grade is released in run 020 and keeps
+release 1.1's pins and outline exactly, and its 1.2 GHz grade is not yet
+released, so that grade's views are still release 1.2's. Release 1.2 adds
+the 1.2 GHz grade. Its 1.1 GHz grade is release 1.1's,
 since the layouts that the release's checkout builds for it are the same
 files as run 012's (run 018 gives the checksums). Release 1.0 has the same
 pins, outline and constraints as release 1.1, which differs in its clock

@@ -33,4 +33,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 018  both, release 1.2         +10.1 (top)     0               +12.2 (FF)     0           0           as run 017, same files; 1.1 GHz grade = run 012
 019  both, ECO-ready base      +9.9 / +2.1     0               +5.4 / +12.9   0           0 (tile)    1.1 / 1.2 GHz; 7,795 um2 of 1.1 top cells with 1,226 spare
                                                                                                        and revision cells; 1.2: flat OpenSTA -4.8
+020  both, release 1.3, 1.1    +9.9 (top)      0               +5.4 (FF)      0           0           as run 019, same files; both levels SIGNOFF PASS
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================

@@ -14,8 +14,9 @@ clocked at 1.1 GHz, built as sixteen copies of one hardened tile
 distribution of the 512 sample bits, the quantizer counters, the servo, 16
 sum banks, the configuration decoder and the east output. Release 1.2
 adds a second speed grade of the same block, at 1.2 GHz (section Release
-1.2 below), and release 1.3, in progress, puts both grades on one
-ECO-ready base with spare cells and a fixed pin plan (section Release 1.3).
+1.2 below), and release 1.3 puts both grades on one ECO-ready base with
+spare cells and a fixed pin plan; its 1.1 GHz grade is signed off and its
+1.2 GHz grade is still open (section Release 1.3).
 
 ![Release 1.1: the recovered top, routed, with its sixteen tiles](doc/images/corr_top_recovered.png)
 
@@ -37,7 +38,7 @@ findings with the tests that cover them, `doc/verification.rst` the bench
 and its coverage, `doc/integration.rst` the views and pins for chip
 integration, and `runs/` the implementation runs.
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 changes every layer of both grades, with the RTL, bench and
 cases of release 1.2, so that a later change of function can be made by
@@ -62,15 +63,41 @@ blue (`make spare-picture`).*
 Run 019 (`runs/019-base-closure.rst`) built and closed both grades on the
 base. The table gives where each grade stands.
 
-| Grade | State on the new base (run 019) |
+| Grade | State (runs 019 and 020) |
 |---|---|
-| 1.1 GHz | recovered tile SIGNOFF PASS (whole run); recovered top passes slack, electrical, clocks and its figure-giving checks (setup +9.9 ps, hold +5.4 ps, power 359.2 mW of 360.4); flat timing in both timers, pin plan, spares, hold cells (2,063 and 292), clock report, scan shift and Vt mix pass; release run: RELEASE_1100_STATE |
+| 1.1 GHz | released: run 020 (`runs/020-release-1.3-1100.rst`), a clean `make signoff` of commit `ae7acc6`, SIGNOFF PASS at both recovered levels under the release bars and every own check passed, with the hand-off views |
 | 1.2 GHz | recovered tile and top pass slack, electrical and clocks (top setup +2.1 ps, port registers 34.8 ps of 41.7); flat timing in OpenSTA misses by 4.8 ps at one input endpoint and the router's flat figure reads -53.4 ps (`signoff/pending`); the tile's input delays keep +1.9 to +22.0 ps, the drift between two builds is not yet measured; release run not yet made |
 
-Until release 1.3's runs are complete, the signed-off releases are 1.1
-(1.1 GHz) and 1.2 (both grades, below); their layouts are built from
-their own commits (`git checkout 526b2e0` or `136d75d`, then `make
-signoff`), since this checkout builds the new base.
+In run 020, a fresh clone of `ae7acc6` with an empty build folder and the
+machine to itself ran `make THREADS=8 TOP_SIGNOFF_JOBS=4 signoff` for the
+1.1 GHz grade in 2 h 19 min (peak used memory 41.6 GB, largest process
+26.2 GB):
+
+    SIGNOFF PASS corr_tile_vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corr_top_vt: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its layouts are run 019's by checksum. The table gives the 1.1 GHz
+grade's figures of release 1.3 against its targets (run 020).
+
+| Target | Specification | Release 1.3, 1.1 GHz (release 1.1) |
+|---|---|---|
+| Setup at SS | slack >= 0 | tile +20.2 ps, top +9.9 ps, flat +9.9 ps (OpenSTA), +6.9 ps (router's timer) |
+| Hold at SS and FF | slack >= 0 | tile +13.5 ps, top +5.4 ps (+15.2), flat +6.2 ps |
+| Hold-repair cells | top <= 4,500, tile <= 300 | 2,063 (2,256), 292 (291) |
+| Port registers from the mean, SS | <= 45.5 ps | 33.9 ps (40.0) |
+| Power at SS, workload | <= 360.4 mW | 359.2 mW (356.7) |
+| Leakage at SS | tile <= 0.1312 mW, top <= 2.402 mW | 0.1310 mW, 2.371 mW; spares 0.14 and 1.8 uW |
+| Static IR drop | top <= 2.0% at four alignments | 1.78% nominal, 1.79% worst |
+| Vt mix | SLVT <= 28%, RVT >= 35% | tile 5.0% / 76.3%, top 2.5% / 96.2% |
+| Latency, count words | 9 cycles, 1,000 per 1,000 | 9 cycles, 1,000 |
+| Scan chains | <= 500 flops | tile 418 or 419, top 432 or 433; spare flops outside |
+| Spare reach | tile 25 um, top 40 um | 23.6 um, 38.0 um |
+| Pin plan | every pin as planned | 0 of 4 layouts differ |
+
+The 1.2 GHz grade's signed-off release stays release 1.2 until its
+release 1.3 run is made. Releases 1.1 and 1.2 are built from their own
+commits (`git checkout 526b2e0` or `136d75d`, then `make signoff`), since
+this checkout builds the new base.
 
 ## Release 1.2
 
@@ -222,9 +249,10 @@ SIGNOFF PASS under the release bars.
 
 ## Status
 
-The lists below are those of the 1.1 GHz grade, release 1.1, which
-release 1.2 keeps unchanged; the 1.2 GHz grade's closed and open items are
-given in section Release 1.2 above.
+The lists below are those of the 1.1 GHz grade in release 1.1, which
+release 1.2 kept unchanged. Release 1.3's state for both grades is given
+in section Release 1.3 above, and the 1.2 GHz grade's items of release
+1.2 in section Release 1.2.
 
 Closed:
 
@@ -292,8 +320,9 @@ unless a row names another run.
 | Cells (synthesis) | tile 21,000, top 20,000 planned | tile 21,150, top 32,232; placed cells tile 22,938, top 53,175 | run 012 |
 | Sign-off | SIGNOFF PASS at both levels | both PASS under the release bars | run 012; `signoff/reports/` |
 
-Excerpts of the sign-off reports of run 012 are in
-`signoff/reports/corr_tile_vt.txt` and `corr_top_vt.txt`, those of the
+Excerpts of the sign-off reports of run 020 (release 1.3, 1.1 GHz) are in
+`signoff/reports/corr_tile_vt.txt`, `corr_top_vt.txt` and
+`corr_top_vt_ir.txt` (run 012's are in the history of those files), those of the
 frozen design's run 007 in `corr_tile.txt` and `corr_top.txt`; the Vt
 records before and after the recovery in `runs/012-vt-records.txt`
 (written by `scripts/vt_records.py`); and the layout pictures in
