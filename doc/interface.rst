@@ -64,8 +64,9 @@ Port                Dir  Width  Edge   Function
 
 Scan chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 127
 lie in the tiles (chain 8 *t* + *j* is chain *j* of logical tile *t*), and
-chains 128 to 147 lie in the top. Every chain inverts, since the scan flops
-have only an inverted output.
+chains 128 to 147 lie in the top. Every stage inverts, since the scan flops
+have only an inverted output, so a chain of odd length returns its input
+inverted and one of even length does not.
 
 When ``thr_valid`` is 0, ``thr_index``, ``thr_hi`` and ``thr_lo`` are 0.
 When ``cnt_valid`` is 0, ``cnt_kind`` and ``cnt_data`` are 0.
@@ -124,7 +125,8 @@ A window is a whole number *W* of frames. Window 0 starts at frame 0 after
 reset. The window open at frame *F* closes at the end of frame *F* when
 ``smp_strobe`` is 1 with a pair of frame *F* and *F* + 1 - *F*\ :sub:`s` >= 9,
 where *F*\ :sub:`s` is the window's first frame. The close boundary is then
-*B* = 256 (*F* + 1), and the next window starts at frame *F* + 1.
+*B* = 256 (*F* + 1), and the next window starts at frame *F* + 1. Each
+pair with ``smp_strobe`` at 1 is one strobe.
 
 * A strobe with *F* + 1 - *F*\ :sub:`s` < 9 is ignored and counted.
 * Further strobes in the frame of an accepted strobe change nothing and are
@@ -253,8 +255,9 @@ packet's effect follows from that cycle, as sections 5.2 to 5.4 give.
 5.2 Registers
 -------------
 
-The registers are listed below. A read returns the value last written, or
-the reset value.
+The registers are listed below. A read that ends in cycle *c* returns the
+value last written by a packet that ended before *c*, or the reset value,
+except that a read of CODE *q* returns the codes that section 5.3 gives.
 
 ==========  ===========  ======  ============================================  ================
 Address     Name         Access  Fields                                        Reset
@@ -353,8 +356,8 @@ Bit    Meaning
 =======
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block.
-It must be held at 0 for at least 8 consecutive cycles. Let cycle *r0* be the
-first cycle of a reset and *r1* the last.
+It must be held at 0 for at least 8 consecutive cycles. Cycle *r0* is the
+first cycle at whose ending edge ``rst_n`` is sampled 0, and *r1* the last.
 
 * In cycles *r0* to *r0* + 3 the ports continue as without the reset.
 * From cycle *r0* + 4 on, ``cnt_valid`` and ``thr_valid`` are 0 until the
@@ -362,6 +365,11 @@ first cycle of a reset and *r1* the last.
 * Pair 0 is on the pins in cycle *c0* = *r1* + 4, the fourth cycle in which
   ``rst_n`` is 1. Strobes and sideband words before it are ignored. A packet
   that was under way when the reset came is lost and not counted.
+* A change of ``rst_n`` within the setup and hold window of the
+  synchronizer's first register can be taken one cycle late. The ports may
+  then also continue in cycle *r0* + 4, and pair 0 may be in cycle
+  *r1* + 5. The initialization update of quantizer 0 (``thr_valid`` with
+  ``thr_index`` 0, in cycle *c0* + 8, section 4.3) shows *c0*.
 * The reset clears the window count, the registers, the access and reply
   queues and the event counts. Sums, counters and servo state are not
   cleared, and the initialization pass and the discarded first rotations

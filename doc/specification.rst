@@ -333,8 +333,8 @@ at 3 mW.
 Chains hold at most 500 flops and stay within their partition. The tile has
 8 chains and the top 20, and every tile chain has its own ``scan_in`` and
 ``scan_out`` at the top. Scan flops (SDFH, with an inverted output only, so
-chains invert) replace plain flops after the floorplan and are stitched by
-location after global placement. Once the clock tree is built, each chain is
+every stage inverts) replace plain flops after the floorplan and are
+stitched by location after global placement. Once the clock tree is built, each chain is
 reordered so that its clock leaves run from the latest arrival at FF to the
 earliest, leaves within 10 ps keeping the placement order, and every hop
 between leaves launches from the later leaf. The first and last flop of a
