@@ -84,7 +84,7 @@ closed levels' extraction runs) and ``vt_records/recovered`` (``make
 vt-mix-vt`` on the recovered levels' sign-off runs) beside the levels'
 folders, with leakage at TT; ``vt_records/summary.txt`` adds the slacks at
 SS and FF in both modes before and after, and the recovered top's flat
-timing. Runs 012 and 018 in ``runs/`` give their figures.
+timing. Runs 020 and 018 in ``runs/`` give their figures.
 
 Each Liberty view is written in a session of its own with one corner loaded,
 from the constraints without ``set_driving_cell``, so that its hold arcs
@@ -101,39 +101,46 @@ files' 3 mW) is an estimate.
 
 The 1.2 GHz grade is the same design as the 1.1 GHz grade, cycle for cycle
 at every port, with ``clk`` at 0.833 ns in mode ``func``. The table gives
-what differs at the macro's boundary. The clock figures are those of the
-recovered top: the Liberty views' clock tree path to the registers (at
-the lowest input slew), and the sign-off command's mean clock latency over
-the top's registers, which the port budgets count from. Run 018 built
-both grades' views from release 1.2's checkout.
+what differs at the macro's boundary in the views that section 1 hands
+over, release 1.3's for the 1.1 GHz grade and release 1.2's for the 1.2 GHz
+grade, with the run that measured each figure. The clock figures are those
+of the recovered top: the Liberty views' clock tree path to the registers
+(rising, at the lowest input slew), and the sign-off command's mean clock
+latency over the top's registers, which the port budgets count from.
 
-=========================================  ======================  ======================
-Item                                       1.1 GHz grade           1.2 GHz grade
-=========================================  ======================  ======================
-``clk`` period in mode ``func``            0.909 ns                0.833 ns
-Outline, ``corr_top``                      405.216 x 486.000 um    405.216 x 486.000 um
-Outline, ``corr_tile``                     70.416 x 84.240 um      70.416 x 84.240 um
-Pin names, edges                           as section 3            the same
-Pin positions and layers                   the pin plan            the pin plan
-M9 supply straps                           2.0 um, every 3 um      4.0 um, every 5 um
-Clock tree path, SS, min to max            412.4 to 571.1 ps       524.3 to 630.0 ps
-Clock tree path, FF, min to max            239.9 to 326.4 ps       307.1 to 371.1 ps
-Mean clock latency, SS                     518.7 ps (run 012)      593.1 ps (run 018)
-Port registers from the mean, SS (limit)   40.0 ps (45.5 ps)       30.6 ps (41.7 ps)
-Input delay, ``smp_*``                     360 ps                  360 ps
-Output delay, ``thr_*`` / ``cnt_*``        450 ps / 400 ps         450 ps / 400 ps
-``rst_n`` low                              8 cycles                8 cycles
-Power at SS with the workload              356.7 mW (run 012)      395.9 mW (run 018)
-=========================================  ======================  ======================
+=========================================  ==========================  ==========================
+Item                                       1.1 GHz grade, release 1.3  1.2 GHz grade, release 1.2
+=========================================  ==========================  ==========================
+``clk`` period in mode ``func``            0.909 ns                    0.833 ns
+Outline, ``corr_top``                      405.216 x 486.000 um        405.216 x 486.000 um
+Outline, ``corr_tile``                     70.416 x 84.240 um          70.416 x 84.240 um
+Pin names, edges                           as section 3                the same
+Pin positions and layers                   the pin plan                the release's own (below)
+M9 supply straps                           2.0 um, every 3 um          4.0 um, every 5 um
+Clock tree path, SS, min to max            422.0 to 537.5 ps (021)     524.3 to 630.0 ps (018)
+Clock tree path, FF, min to max            239.7 to 315.5 ps (021)     307.1 to 371.1 ps (018)
+Mean clock latency, SS                     505.8 ps (020)              593.1 ps (018)
+Port registers from the mean, SS           33.9 ps of 45.5 (020)       30.6 ps of 41.7 (018)
+Input delay, ``smp_*``                     360 ps                      360 ps
+Output delay, ``thr_*`` / ``cnt_*``        450 ps / 400 ps             450 ps / 400 ps
+``rst_n`` low                              8 cycles                    8 cycles
+Power at SS with the workload              359.2 mW (020)              395.9 mW (018)
+=========================================  ==========================  ==========================
 
-From release 1.3 on, the grades share one footprint. The outline and every
-pin's name, layer, edge and rectangle come from each level's pin plan
-(Combahee-CORR Specification, section 12.1), which holds release 1.1's
-pins, so one LEF per level serves both grades in its pins and outline, and
-the chip routes to either grade alike. Releases 1.1 and 1.2 placed the pins
-anew in each build, and their 1.2 GHz grade has its own LEF: at the top 783
-of its 940 signal pins lie elsewhere (by 7.2 um in the median and at most
-106 um), and 164 of the tile's 234. The port delays are the same absolute
+The numbers in parentheses name runs in ``runs/``. Run 021 built both
+grades' recovered views again from the releases' sources, with the same
+layouts as runs 020 and 018 by checksum, and read the 1.1 GHz grade's clock
+tree paths and both grades' pins from them.
+
+Release 1.3's views take the outline and every pin's name, layer, edge and
+rectangle from each level's pin plan (Combahee-CORR Specification, section
+12.1), which holds release 1.1's pins. Release 1.2 placed the pins anew in
+each build, so its 1.2 GHz grade has its own LEF. At the top 783 of its 940
+signal pins lie elsewhere than the plan, by 10.1 um in the median and at
+most 106 um, and 333 of them on another layer. In the tile 164 of the 234
+lie elsewhere, by 2.7 um in the median (run 021). The sources of release
+1.3 build the 1.2 GHz grade from the same plans, but that grade's views
+from them are not yet released. The port delays are the same absolute
 figures in both grades, since the neighbours' timing does not change, so
 the 1.2 GHz grade leaves the logic behind each port 76 ps less.
 
@@ -145,9 +152,11 @@ minimum delay from the earliest arrival over the sixteen tiles at FF, less
 ``row_smp`` 17 ps, ``col_smp`` 11 ps, the scan inputs and ``fold`` 0 ps. The
 1.1 GHz grade's tile takes 0 ps for all of them. The tile's hold repair
 counted on these delays, so the hold arcs of its Liberty views at those
-pins ask for later data than the 1.1 GHz grade's tile does (at FF, a hold
-requirement of 44.6 ps against 28.3 ps at ``row_smp[3]``). This matters
-to a user of the tile alone, not to the chip, which sees ``corr_top``.
+pins ask for later data than the 1.1 GHz grade's tile does (at FF and the
+lowest slews, a hold requirement of 44.6 ps in release 1.2's 1.2 GHz tile
+against 34.9 ps in release 1.3's 1.1 GHz tile at ``row_smp[3]``, run 021).
+This matters to a user of the tile alone, not to the chip, which sees
+``corr_top``.
 
 3 Pins
 ======

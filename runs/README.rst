@@ -34,4 +34,5 @@ Run  Block, stage reached      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Ov
 019  both, ECO-ready base      +9.9 / +2.1     0               +5.4 / +12.9   0           0 (tile)    1.1 / 1.2 GHz; 7,795 um2 of 1.1 top cells with 1,226 spare
                                                                                                        and revision cells; 1.2: flat OpenSTA -4.8
 020  both, release 1.3, 1.1    +9.9 (top)      0               +5.4 (FF)      0           0           as run 019, same files; both levels SIGNOFF PASS
+021  both, views re-read       not run         not run         not run        not run     not run     views of runs 020 and 018 built again, same files
 ===  ========================  ==============  ==============  =============  ==========  ==========  ==============================================
