@@ -60,8 +60,9 @@ modes  = ["func"]
 reason = "rst_n is asynchronous at the pin and enters the two-flop synchronizer"
 
 # The tile chains' inputs are held by the tester in mode func, where the
-# tiles' scan muxes select the functional data. They have no input delay in
-# that mode, so the sign-off command takes them as asynchronous.
+# tiles' scan muxes select the functional data. The mission constraints give
+# them input delays of 0 and remove only their setup check, and that false
+# path makes the sign-off command take them as asynchronous.
 [[crossing]]
 scheme = "static"
 from   = ["scan_in"]
